@@ -190,7 +190,8 @@ core cycle (the bench figure ``lookup_rate_pct``, 100). A miss costs two
 slots for its fill, one of which answers its first waiter. Each further
 waiter of the same request costs one more slot of its own port, because its
 first pass gave no response and a port returns at most one response each
-clk_dev cycle. An invalidation costs one slot for each set it walks. The
+clk_dev cycle. An invalidation costs one slot for each set it reads and one more for
+each set in which it clears an entry. The
 background sweep uses idle slots only, except when an epoch value or a handle
 would otherwise be reused while entries of it may remain, when it takes one
 slot in 16.
@@ -390,14 +391,15 @@ waits for the transmit stream. More than 8 outstanding is outside the
 contract, and the receive stream then waits. Requests are executed one at a
 time in arrival order. When the walk of the sets has finished, every fill
 accepted before the request has been written or dropped, and every lookup
-that entered the pipeline before the walk's last slot has been answered, the
+that entered the pipeline before the walk's last slot has left stage S4, the
 block raises ``lkp0_inv_req`` and ``lkp1_inv_req``. Each DMA engine answers
 with a one-cycle ``lkpN_inv_done`` once it no longer uses any translation that
 it received before it saw its ``inv_req`` high, and once its posted writes
 made with them are ordered ahead of the completion. ``lkpN_inv_req`` falls
 in the cycle after its done. When both have answered, the Invalidate
-Completion is sent on the request's IDE stream with sub-stream 0 and T set. A
-dev reset counts as a done on both ports.
+Completion is sent on the request's IDE stream with sub-stream 0 and T set. A dev reset counts as a done on both ports. A core reset discards the
+queued Invalidate Requests and any drain in progress without a completion,
+and the host's invalidation then ends by its own timeout.
 
 Security port
 -------------
@@ -543,8 +545,10 @@ Resets
 ------
 
 There are three asynchronous, active-low reset inputs. Each is synchronized
-into its domain. Assertion takes effect at once, and release is seen at the
-domain's second clock edge after it.
+into its domain, whose registers use it as a synchronous reset. The
+domain's registers take the reset at its first clock edge after assertion,
+and a transfer that completes on that edge is discarded without a response.
+Release is seen at the domain's second clock edge after it.
 
 .. list-table::
    :header-rows: 1

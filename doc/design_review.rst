@@ -1,0 +1,223 @@
+Holbeach-ATC design review
+==========================
+
+The plan was reviewed before design work by reviewers who had no part in it
+and had only the requirements and the plan. Each finding below was worked
+through the plan as a concrete case, and the plan now carries its fix. No
+target was relaxed. Findings R12 to R17 were raised later against the
+reviewed design and were adopted the same way.
+
+A cell marked "test to be named" gives the rule that the testbench must
+check. Where a cell names a run, the figure comes from that run's record in
+``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - R1
+     - An OST entry times out and is reused for another page on the same
+       stream and epoch. The old completion then carries a matching tag and
+       fills the new page with the wrong translation. A duplicate completion
+       does the same.
+     - high
+     - Each entry has a 7-bit generation, sent above the index in the 14-bit
+       tag and advanced at every retirement. A completion with another
+       generation is dropped as an unknown tag. A completion delayed past 128
+       retirements of its own entry would still match. That case is not
+       removed and rests on the host's completion latency.
+     - Test to be named. A completion delivered after its entry timed out and
+       was reused, and a duplicate completion, fill nothing and are counted
+       in DROP_COUNT.
+   * - R2
+     - Asserting ``rst_core_n`` stopped clk_dev and clk_sec. The dev and sec
+       registers kept their last values (``lkp0_req_ready``,
+       ``lkp0_rsp_valid``, ``axil_bvalid`` high) and could not take their
+       synchronous reset.
+     - high
+     - The dividers are no longer reset by the core reset, only at the start
+       of the power-on reset (final form in R12). The core reset also drives
+       the dev and sec synchronizers, and its minimum length covers four sec
+       cycles.
+     - Test to be named. A core reset alone in mid-traffic, at its minimum
+       length, with assertions that no port takes a transfer and no response
+       or acknowledge is given during the reset. Four-state simulation after
+       the power-on reset shows no unknown control output.
+   * - R3
+     - The tag SRAMs keep valid bits, handles and epochs through a core
+       reset, while the PASID table and the epochs restart. A new binding
+       with the same handle and epoch 0 hits an old tag.
+     - high
+     - After a core reset the block clears the valid bit of all 256 sets,
+       four ways in one slot, and the lookup ports stay not ready until the
+       walk ends.
+     - Test to be named. Fill, core reset, bind a different PASID, look up
+       the old page, and see a miss. No lookup is taken before STATUS ready.
+   * - R4
+     - A binding entry is rewritten for another PASID while a request is in
+       flight and keeps its handle. The old completion fills under the new
+       binding, or the new binding's miss joins the old request.
+     - high
+     - Every binding takes a fresh handle from a pool of 128. The retired
+       handle's requests drop their fills and leave the CAM, and the handle
+       returns only when no request is left and a sweep has cleared it.
+     - Test to be named. Rebind with a request in flight. The late completion
+       fills nothing, the waiters get REBOUND and the new binding gets its
+       own translation.
+   * - R5
+     - A completion is accepted and its fill reads the set. An Invalidate
+       Request for the same page walks that set and finds nothing, and the
+       fill then writes the page after the Invalidate Completion has gone
+       out.
+     - high
+     - Accepted fills carry a drop mark that an invalidation or a handle
+       retirement can still set. The write slot checks it and the live
+       epoch, and the Invalidate Completion waits for every fill accepted
+       before the request.
+     - Test to be named. A completion for a page followed on the next beat
+       by an Invalidate Request covering it. A lookup of the page after the
+       Invalidate Completion misses.
+   * - R6
+     - A lookup in S2 when its TDI leaves RUN has registered the old epoch.
+       It hits one cycle late, or misses and allocates under the old epoch
+       after the drain check, so the purge is acknowledged with an old-epoch
+       request outstanding.
+     - high
+     - S2 registers only the handle and TDI. S3 selects the live epoch and
+       RUN state, S4 checks them again before a miss allocates, and the
+       acknowledge also waits until S2 to S4 hold no lookup of the TDI.
+     - Test to be named. Purge while both ports hit and miss on the TDI in
+       every cycle. Assertions that no hit follows the advance and that no
+       old-epoch request is outstanding at the acknowledge.
+   * - R7
+     - An Invalidate Request for one page discards all of the handle's
+       requests in flight, and every waiter on them fails, although their
+       pages are still mapped.
+     - high
+     - Waiters of a request discarded by an invalidation replay as fresh
+       misses. Error statuses remain only for stream, sub-stream, T bit,
+       integrity, completion status, epoch, timeout and rebinding.
+     - Test to be named. Invalidate an unrelated page of a PASID with many
+       misses outstanding. No lookup gets an error status.
+   * - R8
+     - Both ports saturated with 10% misses. Each waiter's replay took a slot,
+       and a sweep after a purge took one slot in 16 for 4,096 cycles, more
+       than the allowance of one lookup per core cycle less fills and
+       invalidations.
+     - medium
+     - One of the fill's two slots answers the first waiter, so a single
+       miss costs only its fill. Sweeps use idle slots and force one slot in
+       16 only when an epoch value or a handle would otherwise be reused with
+       entries left. A further waiter's replay is not removed, because its
+       first pass gave no response and each port returns one response each
+       dev cycle. The interface states that cost.
+     - Test to be named, in the testbench's sustained workload.
+       ``bench_lookup_rate_pct`` at least 100 with hits only, and the
+       mixed-traffic rate against one lookup per core cycle less fill and
+       invalidation slots.
+   * - R9
+     - Nothing outside the block can tell which core edge is a divided-clock
+       edge. With the fabric's half-rate clock one core period off, the
+       lookup inputs miss by about 30 ps, and the AXI4-Lite and security
+       budgets go negative.
+     - high
+     - Registered outputs ``dev_phase`` and ``sec_phase`` are high in the
+       core cycle that ends on each divided-clock rising edge. The
+       neighbours align to them, and core logic reads the phase from the
+       divider registers.
+     - Test to be named. The testbench checks both outputs, and the phase
+       that core logic uses, against clk_dev and clk_sec. The phase outputs
+       are also timed in func mode at sign-off.
+   * - R10
+     - The PASID search over every binding, followed by the 16-way epoch
+       select with the TDI state far to the west, comes to about 1,000 to
+       1,080 ps at SS in RVT against 941 ps.
+     - medium
+     - S2 registers the handle and TDI. The epoch and RUN select moves into
+       S3 beside the tag compare, and the TDI state is placed beside the
+       PASID table.
+     - Run to be named. Placed slow-corner timing of S2 and S3 in the run
+       record of the first netlist.
+   * - R11
+     - Scaled from the kit, an RVT clock tree of about 50,000 cells lands
+       near 385 ps, over the 350 ps cap on clk_core, with nothing left for
+       the divided clocks' start-up delay of about 130 ps.
+     - medium
+     - LVT clock buffers and flops. The dividers are clocked from the root
+       buffer, ahead of the core tree.
+     - Run to be named. Insertion, skew and crossing-arrival report of the
+       first clock tree.
+   * - R12
+     - Asserting all three resets together also reset and stopped the
+       dividers, so clk_dev and clk_sec had no edges and the dev and sec
+       domains were never reset.
+     - high
+     - The dividers get only a 4-cycle reset pulse at the start of the
+       power-on reset and then run. The minimum length of the power-on reset
+       counts from its start and includes the pulse.
+     - Test to be named. Power-on reset at its minimum length from a random
+       state. Every dev and sec register is known afterwards, and the phase
+       outputs are low only during the pulse.
+   * - R13
+     - A lookup already in S2 to S4 when its handle retires misses and
+       allocates or joins a request under that handle. The request fills
+       after the retirement sweep has passed, and the entry is live when the
+       handle is given to a new binding.
+     - high
+     - S4 checks that the handle is still bound before a miss allocates or
+       joins, and answers REBOUND otherwise. The retirement sweep starts only
+       when S2 to S4 hold no lookup of the handle and its requests are gone.
+     - Test to be named. Rebind while both ports miss on the old binding in
+       every cycle. Assertion that no OST entry and no cached entry of a
+       handle exists when it returns to the pool.
+   * - R14
+     - A core reset cleared the tag generations. A completion for a request
+       sent before the reset matched the tag of a new request on the same
+       entry and filled the wrong page.
+     - high
+     - A core reset advances every generation. Only the power-on reset
+       clears them, so the host's outstanding requests must have been
+       discarded before a power-on reset, as the integration notes require.
+     - Test to be named. Request in flight, core reset, a new request
+       allocated to the same entry, then the old completion. It is dropped.
+   * - R15
+     - An Invalidate Completion was sent while a DMA engine could still use a
+       translation that it had received before the invalidation.
+     - high
+     - Each lookup port has a drain handshake (``lkpN_inv_req``,
+       ``lkpN_inv_done``) that must finish on both ports before the
+       completion. A dev reset counts as done.
+     - Test to be named. With ``lkpN_inv_done`` held back on one port, no
+       Invalidate Completion is sent until both ports have answered. A dev
+       reset during the drain releases it.
+   * - R16
+     - An Invalidate Request on ``tlp_rx`` waited for its completion to go out
+       on ``tlp_tx``, while ``tlp_tx`` held a Translation Request waiting for
+       non-posted credit that could come only after ``tlp_rx`` moved.
+     - high
+     - Invalidate Requests are buffered 8 deep, so ``tlp_rx`` never waits for
+       ``tlp_tx``. A Translation Request is offered only with a non-posted
+       credit in hand (``tlp_tx_np_credit``). The Invalidate Queue Depth of 8
+       is advertised by the top level.
+     - Test to be named. No credit granted and 8 Invalidate Requests
+       outstanding, with ``tlp_rx`` ready throughout and every Invalidate
+       Completion sent. Assertion that no Translation Request is offered
+       without a credit.
+   * - R17
+     - A 2 MiB fill went into a set that held a 4 KiB entry inside the same
+       page, so one lookup matched two ways.
+     - high
+     - The fill compares under the larger of the two sizes and clears every
+       other way that overlaps the new entry.
+     - Test to be named. A 4 KiB fill, then a 2 MiB fill covering it in the
+       same set, and the reverse order. Assertion that no lookup matches more
+       than one way.
+
+The review also corrected the uncontended hit latency to 6 core cycles on
+port 0 and 8 on port 1. The testbench reports the largest hit latency seen as
+``bench_max_hit_latency_cycles``, which must be at most 10.

@@ -1,0 +1,41 @@
+include = "signoff/holbeach_atc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/asap7/holbeach_atc/base/1_2_yosys.v"
+def = "build/flow/results/asap7/holbeach_atc/base/6_final.def"
+gds = "build/flow/results/asap7/holbeach_atc/base/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/holbeach_atc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/holbeach_atc_shift.sdc"]
+
+# Memories
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+reason = "scan flops are swapped in and the 16 chains stitched after the floorplan"
+
+# Asynchronous reset inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_dev_n", "rst_sec_n"]
+modes = ["func"]
+reason = "outside reset pins, synchronized into each domain"
