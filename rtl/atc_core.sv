@@ -293,6 +293,7 @@ module atc_core
   logic                  enqueue_valid;
   logic [63:0]           enqueue_data;
   logic                  enqueue_live;
+  logic [5:0]            enqueue_position;
 
   logic [OST_INDEX_W-1:0] head_index;
   logic                  head_resolved;
@@ -304,6 +305,7 @@ module atc_core
   logic                  pop_valid;
   logic [OST_INDEX_W-1:0] pop_index;
   logic                  pop_answered;
+  logic [5:0]            pop_position;
 
   logic [2:0]            stage_valid;
   logic [HANDLE_W-1:0]   stage_handle [3];
@@ -689,6 +691,7 @@ module atc_core
     .alloc_access         (alloc_access),
     .join_valid           (join_valid),
     .join_index           (join_index),
+    .enqueue_position     (enqueue_position),
     .cam_key_handle       (cam_key_handle),
     .cam_key_page         (cam_key_page),
     .cam_hit              (cam_hit),
@@ -703,6 +706,7 @@ module atc_core
     .pop_valid            (pop_valid),
     .pop_index            (pop_index),
     .pop_answered         (pop_answered),
+    .pop_position         (pop_position),
     .kill_tdi_valid       (kill_tdi_valid),
     .kill_tdi             (kill_tdi),
     .kill_handle_valid    (kill_handle_valid),
@@ -794,6 +798,7 @@ module atc_core
     .enqueue_valid  (enqueue_valid),
     .enqueue_data   (enqueue_data),
     .enqueue_live   (enqueue_live),
+    .enqueue_position (enqueue_position),
     .read_enable    (replay_read_enable),
     .read_address   (replay_read_address),
     .read_data      (replay_read_data),
@@ -810,6 +815,7 @@ module atc_core
     .pop_valid      (pop_valid),
     .pop_index      (pop_index),
     .pop_answered   (pop_answered),
+    .pop_position   (pop_position),
     .replay_valid   (replay_valid),
     .replay_port    (replay_port),
     .replay_respond (replay_respond),

@@ -1,11 +1,12 @@
 // Outstanding-request table, in-flight page CAM, requests and completions
 //
 // Each of the 128 entries keeps its status in flops (state, outcome, 7-bit
-// generation, waiter count, handle, TDI, owner and age), and its page, IDE
-// stream and owner's ID and access in the register file. An entry is in
-// flight from allocation until it resolves, and stays resolved until the last
-// waiter leaves the replay queue. Every resolution advances the generation, so
-// a completion for a discarded, timed-out or reused entry fails the tag check.
+// generation, the queue position of its last waiter, handle, TDI, owner and
+// age), and its page, IDE stream and owner's ID and access in the register
+// file. An entry is in flight from allocation until it resolves, and stays
+// resolved until its last waiter leaves the replay queue. Every resolution
+// advances the generation, so a completion for a discarded, timed-out or
+// reused entry fails the tag check.
 // Purges, rebindings and invalidations discard the matching entries in one
 // cycle. One completion at a time is checked and, when accepted, filled
 // through a read slot and a write slot, and the write slot answers the lookup
@@ -32,6 +33,7 @@ module atc_miss_table
   input  logic [2:0]           alloc_access,
   input  logic                 join_valid,
   input  logic [OST_INDEX_W-1:0] join_index,
+  input  logic [5:0]           enqueue_position,
 
   // In-flight page CAM, searched in S3
   input  logic [HANDLE_W-1:0]  cam_key_handle,
@@ -50,6 +52,7 @@ module atc_miss_table
   input  logic                 pop_valid,
   input  logic [OST_INDEX_W-1:0] pop_index,
   input  logic                 pop_answered,
+  input  logic [5:0]           pop_position,
 
   // Discards
   input  logic                 kill_tdi_valid,
@@ -148,6 +151,7 @@ module atc_miss_table
   localparam logic [2:0] SENT = 3'd2;
   localparam logic [2:0] ACCEPTED = 3'd3;
   localparam logic [2:0] RESOLVED = 3'd4;
+  localparam logic [2:0] LAGGING = 3'd5;
 
   // A resolved entry's outcome is the status its waiters are answered with,
   // and STATUS_OK means that they replay through the pipeline instead.
@@ -166,7 +170,8 @@ module atc_miss_table
   logic [2:0]             state_q [OST_ENTRIES];
   logic [2:0]             outcome_q [OST_ENTRIES];
   logic [GEN_W-1:0]       gen_q [OST_ENTRIES];
-  logic [6:0]             waiters_q [OST_ENTRIES];
+  logic [OST_ENTRIES-1:0] waiting_q;
+  logic [5:0]             last_q [OST_ENTRIES];
   logic [HANDLE_W-1:0]    handle_q [OST_ENTRIES];
   logic [TDI_W-1:0]       tdi_q [OST_ENTRIES];
   logic                   owner_port_q [OST_ENTRIES];
@@ -177,14 +182,20 @@ module atc_miss_table
   logic [OST_ENTRIES-1:0] free_vector;
   logic [OST_ENTRIES-1:0] unsent_vector;
   logic [OST_ENTRIES-1:0] in_flight;
+  logic [OST_ENTRIES-1:0] sent_vector;
+  logic [OST_ENTRIES-1:0] resolved_vector;
+  logic [OST_ENTRIES-1:0] lagging_vector;
   logic [OST_ENTRIES-1:0] busy_vector;
 
   always_comb begin
     for (int entry = 0; entry < OST_ENTRIES; entry++) begin
-      free_vector[entry] = state_q[entry] == FREE;
+      free_vector[entry] = (state_q[entry] == FREE) | (state_q[entry] == LAGGING);
       unsent_vector[entry] = state_q[entry] == UNSENT;
+      sent_vector[entry] = state_q[entry] == SENT;
+      resolved_vector[entry] = state_q[entry] == RESOLVED;
+      lagging_vector[entry] = state_q[entry] == LAGGING;
       in_flight[entry] = (state_q[entry] == UNSENT) | (state_q[entry] == SENT) | (state_q[entry] == ACCEPTED);
-      busy_vector[entry] = (state_q[entry] != FREE) & (handle_q[entry] == query_handle);
+      busy_vector[entry] = !free_vector[entry] & (handle_q[entry] == query_handle);
     end
   end
 
@@ -245,13 +256,33 @@ module atc_miss_table
   logic [7:0]             free_count_q;
   logic                   freed;
 
-  // A core reset advances every generation once, in its first cycle, so that
-  // a completion of a request sent before the reset fails the tag check.
-  logic reset_seen_q;
+  // Generations
+  // The tag carries an entry's count plus a base that a core reset advances,
+  // so that a completion of a request sent before the reset fails the tag
+  // check. A retirement leaves the entry LAGGING, and its count catches up
+  // by one when the entry is next allocated, so one shared incrementer serves
+  // all 128 entries. A core reset keeps the lag.
+  logic                   reset_seen_q;
+  logic [GEN_W-1:0]       gen_base_q;
+  logic [GEN_W-1:0]       alloc_gen;
+  logic                   alloc_lagging;
+  logic                   pop_last;
 
   always_ff @(posedge clk) begin
     reset_seen_q <= rst;
+    if (rst & power_on_rst) begin
+      gen_base_q <= '0;
+    end else if (rst & !reset_seen_q) begin
+      gen_base_q <= gen_base_q + 1'b1;
+    end
   end
+
+  assign alloc_gen = gen_q[alloc_index] + 1'b1;
+  assign alloc_lagging = lagging_vector[alloc_index];
+
+  // Waiters leave in queue order, so the entry is left without waiters when
+  // the queue position of its last joined waiter pops.
+  assign pop_last = pop_valid & (last_q[pop_index] == pop_position);
 
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < OST_ENTRIES; entry++) begin
@@ -265,18 +296,24 @@ module atc_miss_table
                      & (kill_handle_retire ? flight : ((state_q[entry] == UNSENT) | (state_q[entry] == SENT)));
       single = resolve_valid & (resolve_index == OST_INDEX_W'(entry)) & flight;
       if (rst) begin
-        state_q[entry] <= FREE;
-        waiters_q[entry] <= '0;
+        if (power_on_rst) begin
+          state_q[entry] <= FREE;
+          gen_q[entry] <= '0;
+        end else if ((state_q[entry] != RESOLVED) & (state_q[entry] != LAGGING)) begin
+          state_q[entry] <= FREE;
+        end else begin
+          state_q[entry] <= LAGGING;
+        end
+        waiting_q[entry] <= 1'b0;
         owner_answered_q[entry] <= 1'b0;
         owner_live_q[entry] <= 1'b0;
-        if (power_on_rst) begin
-          gen_q[entry] <= '0;
-        end else if (!reset_seen_q) begin
-          gen_q[entry] <= gen_q[entry] + 1'b1;
-        end
       end else if (alloc_valid & (alloc_index == OST_INDEX_W'(entry))) begin
         state_q[entry] <= UNSENT;
-        waiters_q[entry] <= 7'd1;
+        if (alloc_lagging) begin
+          gen_q[entry] <= alloc_gen;
+        end
+        waiting_q[entry] <= 1'b1;
+        last_q[entry] <= enqueue_position;
         handle_q[entry] <= alloc_handle;
         tdi_q[entry] <= alloc_tdi;
         owner_port_q[entry] <= alloc_port;
@@ -286,7 +323,6 @@ module atc_miss_table
       end else begin
         if (kill_by_tdi | kill_by_handle | single) begin
           state_q[entry] <= RESOLVED;
-          gen_q[entry] <= gen_q[entry] + 1'b1;
           if (kill_by_tdi) begin
             outcome_q[entry] <= STATUS_NOT_RUN;
           end else if (kill_by_handle) begin
@@ -301,22 +337,20 @@ module atc_miss_table
           state_q[entry] <= ACCEPTED;
         end else if (tick & (age_q[entry] == 2'd1) & ((state_q[entry] == UNSENT) | (state_q[entry] == SENT))) begin
           state_q[entry] <= RESOLVED;
-          gen_q[entry] <= gen_q[entry] + 1'b1;
           outcome_q[entry] <= STATUS_TIMEOUT;
         end else if (tr_sent & (tr_index_q == OST_INDEX_W'(entry)) & (state_q[entry] == UNSENT)) begin
           state_q[entry] <= SENT;
-        end else if ((state_q[entry] == RESOLVED) & (waiters_q[entry] == 7'd0)) begin
-          state_q[entry] <= FREE;
+        end else if ((state_q[entry] == RESOLVED) & !waiting_q[entry]) begin
+          state_q[entry] <= LAGGING;
         end
         if (tick & ((state_q[entry] == UNSENT) | (state_q[entry] == SENT)) & (age_q[entry] != 2'd2)) begin
           age_q[entry] <= age_q[entry] + 2'd1;
         end
         if (join_valid & (join_index == OST_INDEX_W'(entry))) begin
-          if (!(pop_valid & (pop_index == OST_INDEX_W'(entry)))) begin
-            waiters_q[entry] <= waiters_q[entry] + 7'd1;
-          end
-        end else if (pop_valid & (pop_index == OST_INDEX_W'(entry))) begin
-          waiters_q[entry] <= waiters_q[entry] - 7'd1;
+          waiting_q[entry] <= 1'b1;
+          last_q[entry] <= enqueue_position;
+        end else if (pop_last & (pop_index == OST_INDEX_W'(entry))) begin
+          waiting_q[entry] <= 1'b0;
         end
         if (pop_valid & pop_answered & (pop_index == OST_INDEX_W'(entry))) begin
           owner_answered_q[entry] <= 1'b0;
@@ -334,7 +368,7 @@ module atc_miss_table
 
   always_comb begin
     for (int entry = 0; entry < OST_ENTRIES; entry++) begin
-      freeing[entry] = (state_q[entry] == RESOLVED) & (waiters_q[entry] == 7'd0);
+      freeing[entry] = (state_q[entry] == RESOLVED) & !waiting_q[entry];
     end
   end
 
@@ -372,9 +406,9 @@ module atc_miss_table
   assign ost_write_data = {alloc_access, alloc_id, alloc_stream, alloc_page};
 
   // Replay queue head
-  assign head_resolved = state_q[head_index] == RESOLVED;
-  assign head_replay = outcome_q[head_index] == REPLAY;
+  assign head_resolved = resolved_vector[head_index];
   assign head_status = outcome_q[head_index];
+  assign head_replay = head_status == REPLAY;
   assign head_answered = owner_answered_q[head_index];
   assign head_handle = handle_q[head_index];
   assign head_tdi = tdi_q[head_index];
@@ -479,7 +513,6 @@ module atc_miss_table
   assign tr_valid = (tr_state_q == TR_OFFER) & tr_live;
   assign tr_sent = tr_valid & tr_ready;
   assign binding_read_valid = (tr_state_q == TR_BIND) & tr_live;
-  assign binding_read_handle = handle_q[tr_index_q];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -518,7 +551,8 @@ module atc_miss_table
     if (tr_state_q == TR_READ) begin
       tr_page <= ost_read_data[WORD_PAGE +: VPAGE_W];
       tr_stream <= ost_read_data[WORD_STREAM +: STREAM_W];
-      tr_tag <= {gen_q[tr_index_q], tr_index_q};
+      tr_tag <= {gen_q[tr_index_q] + gen_base_q, tr_index_q};
+      binding_read_handle <= handle_q[tr_index_q];
     end
     if ((tr_state_q == TR_BIND) & binding_read_grant) begin
       tr_pasid <= binding_read_pasid;
@@ -579,7 +613,7 @@ module atc_miss_table
   logic                   owner_permitted;
 
   assign tc_ready = c_state_q == C_IDLE;
-  assign entry_matches = (state_q[c_index_q] == SENT) & (gen_q[c_index_q] == c_gen_q);
+  assign entry_matches = sent_vector[c_index_q] & (gen_q[c_index_q] + gen_base_q == c_gen_q);
   assign accepted = (c_state_q == C_PREPARE) | (c_state_q == C_FILL_READ) | (c_state_q == C_FILL_WAIT) | (c_state_q == C_FILL_WRITE);
   assign current_mask = (c_state_q == C_PREPARE) ? held_mask[VPAGE_W-1:0] : c_mask_q;
 
@@ -797,8 +831,9 @@ module atc_miss_table
   assert property (@(posedge clk) disable iff (rst) alloc_valid |-> free_vector[alloc_index]);
   assert property (@(posedge clk) disable iff (rst) $onehot0(freeing));
   assert property (@(posedge clk) disable iff (rst) $onehot0(cam_match));
-  assert property (@(posedge clk) disable iff (rst) join_valid |-> (state_q[join_index] != FREE));
-  assert property (@(posedge clk) disable iff (rst) pop_valid |-> (waiters_q[pop_index] != 7'd0));
+  assert property (@(posedge clk) disable iff (rst) join_valid |-> !free_vector[join_index]);
+  assert property (@(posedge clk) disable iff (rst) pop_valid |-> waiting_q[pop_index]);
+  assert property (@(posedge clk) disable iff (rst) (alloc_valid & !alloc_lagging) |-> (state_q[alloc_index] == FREE));
   assert property (@(posedge clk) disable iff (rst) (c_state_q == C_ANSWER) |-> (state_q[c_index_q] != ACCEPTED));
 
 endmodule

@@ -18,6 +18,7 @@ module atc_replay_queue
   input  logic                 enqueue_valid,
   input  logic [63:0]          enqueue_data,
   input  logic                 enqueue_live,
+  output logic [5:0]           enqueue_position,
 
   // Register file
   output logic                 read_enable,
@@ -38,6 +39,7 @@ module atc_replay_queue
   output logic                 pop_valid,
   output logic [OST_INDEX_W-1:0] pop_index,
   output logic                 pop_answered,
+  output logic [5:0]           pop_position,
 
   // Replay slot
   output logic                 replay_valid,
@@ -87,6 +89,7 @@ module atc_replay_queue
   assign pop_valid = pop;
   assign pop_index = head_index;
   assign pop_answered = answered_q;
+  assign pop_position = reading_address_q;
 
   assign replay_valid = ready & !silent;
   assign replay_port = head_q[0];
@@ -103,6 +106,7 @@ module atc_replay_queue
   assign read_enable = issue_read;
   assign read_address = read_pointer_q;
 
+  assign enqueue_position = write_pointer_q;
   assign write_enable = enqueue_valid;
   assign write_address = write_pointer_q;
   assign write_data = enqueue_data;
