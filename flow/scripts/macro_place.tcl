@@ -47,7 +47,7 @@ proc snap_up {value origin pitch} {
 
 proc place_fixed {inst x y orientation} {
   upvar halo_x halo_x halo_y halo_y dbu dbu
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
   odb::dbBox_create $inst [expr {int(-$halo_x * $dbu)}] [expr {int(-$halo_y * $dbu)}] \
@@ -66,7 +66,7 @@ foreach inst $srams {
   if {![regexp {(\d+)\D*$} $name -> way]} {
     error "no way index in $name"
   }
-  set role [expr {[regexp -nocase {tag} [lindex [split $name /] end]] ? "tag" : "translation"}]
+  set role [expr {[regexp -nocase {tag} $name] ? "tag" : "translation"}]
   if {[dict exists $ways $way $role]} {
     error "two $role SRAMs for way $way"
   }
@@ -118,10 +118,10 @@ lassign [size_of $replay] replay_width replay_height
 set column_left [snap [expr {$core_left + $::env(REGFILE_WEST_OFFSET)}] $core_left $site_width]
 set free_bottom [expr {$sram_top + 2 * $halo_y}]
 set free_height [expr {$core_top - $free_bottom}]
-if {$ost_height + $replay_height + 2 * $halo_y <= $free_height} {
+if {$ost_height + $replay_height + 4 * $halo_y + $row_height <= $free_height} {
   set y [snap [expr {$free_bottom + ($free_height - $ost_height - $replay_height) / 2}] $core_bottom $row_height]
   place_fixed $replay $column_left $y MY
-  place_fixed $ost $column_left [snap [expr {$y + $replay_height}] $core_bottom $row_height] MY
+  place_fixed $ost $column_left [snap_up [expr {$y + $replay_height + 2 * $halo_y}] $core_bottom $row_height] MY
 } elseif {$ost_height + 2 * $halo_y <= $free_height} {
   # A short core takes the two side by side, each with its own pin channel.
   set y [snap [expr {$free_bottom + ($free_height - $ost_height) / 2}] $core_bottom $row_height]
