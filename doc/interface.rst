@@ -170,8 +170,11 @@ permissions allow the access answers OK with the cached translation: for a
 large page the bits below the page size come from the lookup's page.
 
 A miss sends one ATS Translation Request for its (handle, page), unless a
-request for the same handle and page is already in flight, in which case the
-lookup waits on that request. Either way the lookup is answered once the
+request for the same handle and page is already in flight and held in the
+16-entry in-flight page table, in which case the lookup waits on that
+request. With all 16 places of that table taken, a miss sends a request of
+its own, so a second request for the same page can go out, and each is
+answered from its own completion. Either way the lookup is answered once the
 request resolves: the first waiter from the completion itself, and every
 further waiter by replaying through the pipeline in its own port's slot.
 
@@ -380,10 +383,10 @@ An Invalidate Request is executed only if it arrived with sub-stream 0, T set
 and integrity clean, on the IDE stream of some TDI. It applies to the
 bindings with that function, that PASID (or any PASID), and a TDI on that
 stream. Other requests are dropped and counted. The range uses the same size
-rule as a completion. Every cached entry of those handles that overlaps the
-range is cleared, every request of those handles in flight for a page that
-overlaps the range is discarded, and every accepted fill that overlaps the
-range is dropped. Lookups waiting on a discarded request or a dropped fill are
+rule as a completion. Every cached entry of those handles that overlaps the range is cleared, every
+request of those handles in flight is discarded (its page size is not known
+until its completion, so any of them may come back overlapping the range),
+and every accepted fill that overlaps the range is dropped. Lookups waiting on a discarded request or a dropped fill are
 not failed: they replay as fresh misses.
 
 The block holds up to 8 Invalidate Requests, so the receive stream never
@@ -517,7 +520,7 @@ ignore writes. Byte strobes are honoured only as all or nothing: a write with
    * - 0x108
      - DROP_COUNT
      - RO
-     - completions and Invalidate Requests dropped
+     - completions dropped by check 1 and Invalidate Requests dropped
    * - 0x10C
      - INVALIDATE_COUNT
      - RO
@@ -539,7 +542,9 @@ answered REBOUND. The handle returns to the pool once it has no request left,
 no lookup of it is in the pipeline, and the sweep has cleared it from the
 cache. When the pool is empty the command stays busy until a handle returns.
 Two valid entries with the same (PASID, function) are outside the contract;
-the lower index then wins.
+the lower index then wins. A command for an index at or above the number of
+entries (64) is acknowledged with zeros and has no effect, and a binding
+read of an invalid entry returns zeros.
 
 Resets
 ------
@@ -609,7 +614,8 @@ Requests that meet
      - the lookup gets the translation either way; whether as a hit or
        after a replay is free
    * - two misses on one page of one handle
-     - one Translation Request; both are answered from its completion
+     - one Translation Request while the in-flight page table has room; both
+       are answered from the translation
    * - the same page missed on both ports in one dev cycle
      - as two misses on one page; the order of the two responses is free
    * - an Invalidate Request against an accepted completion of its range

@@ -39,3 +39,27 @@ scheme = "reset"
 from = ["rst_core_n", "rst_dev_n", "rst_sec_n"]
 modes = ["func"]
 reason = "outside reset pins, synchronized into each domain"
+
+# Port budgets the specification gives but the locked entries leave out
+[[timing.port]]
+name = "dev_phase"
+modes = ["func"]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+# Abutting neighbours
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
