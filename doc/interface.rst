@@ -543,7 +543,7 @@ no lookup of it is in the pipeline, and the sweep has cleared it from the
 cache. When the pool is empty the command stays busy until a handle returns.
 Two valid entries with the same (PASID, function) are outside the contract;
 the lower index then wins. A command for an index at or above the number of
-entries (64) is acknowledged with zeros and has no effect, and a binding
+entries (32) is acknowledged with zeros and has no effect, and a binding
 read of an invalid entry returns zeros.
 
 Resets

@@ -2,7 +2,7 @@
 module atc_core
   import atc_pkg::*;
 #(
-  parameter int PASID_ENTRIES = 64
+  parameter int PASID_ENTRIES = 32
 ) (
   // Clocks and resets
   input  logic                 clk_core,

@@ -11,7 +11,7 @@
 module atc_invalidation_engine
   import atc_pkg::*;
 #(
-  parameter int PASID_ENTRIES = 64
+  parameter int PASID_ENTRIES = 32
 ) (
   input  logic                 clk,
   input  logic                 rst,

@@ -10,7 +10,7 @@
 module atc_pasid_table
   import atc_pkg::*;
 #(
-  parameter int PASID_ENTRIES = 64
+  parameter int PASID_ENTRIES = 32
 ) (
   input  logic                 clk,
   input  logic                 rst,

@@ -2,7 +2,7 @@
 module holbeach_atc
   import atc_pkg::*;
 #(
-  parameter int PASID_ENTRIES = 64
+  parameter int PASID_ENTRIES = 32
 ) (
   // Clocks and resets
   input  logic                 clk_core,
