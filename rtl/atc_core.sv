@@ -112,6 +112,15 @@ module atc_core
   input  logic                 ir_integrity_ok
 );
 
+  // Registered register command
+  logic        cmd_withdrawn_q;
+  logic [1:0]  cmd_op_q;
+  logic [11:0] cmd_addr_q;
+  logic [31:0] cmd_wdata_q;
+  logic [6:0]  cmd_index_q;
+  logic [PASID_W-1:0] cmd_pasid_q;
+  logic [31:0] cmd_ctrl_q;
+
   // Shared signals
   logic                  pass_start;
   logic                  pass_end;
@@ -622,11 +631,11 @@ module atc_core
     .read_tdi       (read_tdi),
     .read_handle    (read_handle),
     .write_valid    (bind_write),
-    .write_index    (cfg_req_index),
-    .write_pasid    (cfg_req_pasid),
-    .write_func     (cfg_req_ctrl[7:0]),
-    .write_tdi      (cfg_req_ctrl[11:8]),
-    .write_bound    (cfg_req_ctrl[31]),
+    .write_index    (cmd_index_q),
+    .write_pasid    (cmd_pasid_q),
+    .write_func     (cmd_ctrl_q[7:0]),
+    .write_tdi      (cmd_ctrl_q[11:8]),
+    .write_bound    (cmd_ctrl_q[31]),
     .retire_valid   (retire_valid),
     .retire_handle  (retire_handle),
     .handle_bound   (handle_bound),
@@ -659,8 +668,8 @@ module atc_core
     .secq_ack        (secq_ack),
     .secq_epoch      (secq_epoch),
     .stream_write    (stream_write),
-    .stream_index    (cfg_req_addr[5:2]),
-    .stream_value    (cfg_req_wdata[7:0]),
+    .stream_index    (cmd_addr_q[5:2]),
+    .stream_value    (cmd_wdata_q[7:0]),
     .tdi_run         (tdi_run),
     .tdi_epoch       (tdi_epoch),
     .tdi_stream      (tdi_stream),
@@ -717,7 +726,7 @@ module atc_core
     .tdi_run              (tdi_run),
     .tdi_epoch            (tdi_epoch),
     .timeout_write        (timeout_write),
-    .timeout_write_value  (cfg_req_wdata[15:0]),
+    .timeout_write_value  (cmd_wdata_q[15:0]),
     .timeout_value        (timeout_value),
     .tr_valid             (tr_valid),
     .tr_ready             (tr_ready),
@@ -919,12 +928,14 @@ module atc_core
 
   typedef enum logic [1:0] {
     CFG_IDLE,
+    CFG_RUN,
     CFG_BIND,
     CFG_ACK
   } cfg_state_t;
 
   cfg_state_t  cfg_state_q;
   logic        cfg_start;
+  logic        cfg_capture;
   logic        bind_ready;
   logic        index_in_table;
   logic [31:0] register_value;
@@ -933,30 +944,53 @@ module atc_core
   logic [31:0] drop_count_q;
   logic [31:0] invalidate_count_q;
 
-  assign cfg_start = (cfg_state_q == CFG_IDLE) & cfg_req_valid & !cfg_ack;
-  assign index_in_table = cfg_req_index < 7'(PASID_ENTRIES);
-  assign bind_ready = !cfg_req_ctrl[31] | !pool_empty;
+  // Command capture
+  // A command from the dev domain is registered before any core logic uses
+  // it, so that the crossing is one register-to-register core period.
+  assign cfg_capture = (cfg_state_q == CFG_IDLE) & cfg_req_valid & !cfg_ack;
+  assign cfg_start = cfg_state_q == CFG_RUN;
+
+  always_ff @(posedge clk_core) begin
+    if (cfg_capture) begin
+      cmd_op_q <= cfg_req_op;
+      cmd_addr_q <= cfg_req_addr;
+      cmd_wdata_q <= cfg_req_wdata;
+      cmd_index_q <= cfg_req_index;
+      cmd_pasid_q <= cfg_req_pasid;
+      cmd_ctrl_q <= cfg_req_ctrl;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (core_rst | cfg_capture) begin
+      cmd_withdrawn_q <= 1'b0;
+    end else if (!cfg_req_valid) begin
+      cmd_withdrawn_q <= 1'b1;
+    end
+  end
+  assign index_in_table = cmd_index_q < 7'(PASID_ENTRIES);
+  assign bind_ready = !cmd_ctrl_q[31] | !pool_empty;
   assign bind_write = (cfg_state_q == CFG_BIND) & index_in_table & bind_ready;
-  assign cfg_read_valid = bind_write | (cfg_start & (cfg_req_op == OP_BIND_READ) & index_in_table);
-  assign cfg_read_index = cfg_req_index;
-  assign timeout_write = cfg_start & (cfg_req_op == OP_WRITE) & (cfg_req_addr == 12'h008);
-  assign stream_write = cfg_start & (cfg_req_op == OP_WRITE) & (cfg_req_addr[11:6] == 6'h01);
+  assign cfg_read_valid = bind_write | (cfg_start & (cmd_op_q == OP_BIND_READ) & index_in_table);
+  assign cfg_read_index = cmd_index_q;
+  assign timeout_write = cfg_start & (cmd_op_q == OP_WRITE) & (cmd_addr_q == 12'h008);
+  assign stream_write = cfg_start & (cmd_op_q == OP_WRITE) & (cmd_addr_q[11:6] == 6'h01);
 
   always_comb begin
     register_value = '0;
-    if (cfg_req_addr == 12'h008) begin
+    if (cmd_addr_q == 12'h008) begin
       register_value = {16'd0, timeout_value};
-    end else if (cfg_req_addr[11:6] == 6'h01) begin
-      register_value = {24'd0, tdi_stream[cfg_req_addr[5:2]]};
-    end else if (cfg_req_addr == 12'h080) begin
+    end else if (cmd_addr_q[11:6] == 6'h01) begin
+      register_value = {24'd0, tdi_stream[cmd_addr_q[5:2]]};
+    end else if (cmd_addr_q == 12'h080) begin
       register_value = {16'd0, tdi_run};
-    end else if (cfg_req_addr == 12'h100) begin
+    end else if (cmd_addr_q == 12'h100) begin
       register_value = hit_count_q;
-    end else if (cfg_req_addr == 12'h104) begin
+    end else if (cmd_addr_q == 12'h104) begin
       register_value = miss_count_q;
-    end else if (cfg_req_addr == 12'h108) begin
+    end else if (cmd_addr_q == 12'h108) begin
       register_value = drop_count_q;
-    end else if (cfg_req_addr == 12'h10C) begin
+    end else if (cmd_addr_q == 12'h10C) begin
       register_value = invalidate_count_q;
     end
   end
@@ -972,22 +1006,27 @@ module atc_core
     end else begin
       case (cfg_state_q)
         CFG_IDLE: begin
+          if (cfg_capture) begin
+            cfg_state_q <= CFG_RUN;
+          end else if (!cfg_req_valid) begin
+            cfg_ack <= 1'b0;
+          end
+        end
+        CFG_RUN: begin
           if (cfg_start) begin
-            if (cfg_req_op == OP_BIND_WRITE) begin
+            if (cmd_op_q == OP_BIND_WRITE) begin
               cfg_state_q <= CFG_BIND;
             end else begin
               cfg_state_q <= CFG_ACK;
             end
-            if (cfg_req_op == OP_READ) begin
+            if (cmd_op_q == OP_READ) begin
               cfg_rsp_rdata <= register_value;
             end
-            if (cfg_req_op == OP_BIND_READ) begin
+            if (cmd_op_q == OP_BIND_READ) begin
               cfg_rsp_pasid <= read_pasid;
               cfg_rsp_ctrl <= {read_valid, 19'd0, read_tdi, read_func};
               cfg_rsp_handle <= read_handle;
             end
-          end else if (!cfg_req_valid) begin
-            cfg_ack <= 1'b0;
           end
         end
         CFG_BIND: begin
@@ -998,13 +1037,15 @@ module atc_core
             cfg_rsp_handle <= '0;
           end else if (bind_ready) begin
             cfg_state_q <= CFG_ACK;
-            cfg_rsp_pasid <= cfg_req_ctrl[31] ? cfg_req_pasid : '0;
-            cfg_rsp_ctrl <= cfg_req_ctrl[31] ? {1'b1, 19'd0, cfg_req_ctrl[11:0]} : '0;
-            cfg_rsp_handle <= cfg_req_ctrl[31] ? pool_handle : '0;
+            cfg_rsp_pasid <= cmd_ctrl_q[31] ? cmd_pasid_q : '0;
+            cfg_rsp_ctrl <= cmd_ctrl_q[31] ? {1'b1, 19'd0, cmd_ctrl_q[11:0]} : '0;
+            cfg_rsp_handle <= cmd_ctrl_q[31] ? pool_handle : '0;
           end
         end
         default: begin
-          cfg_ack <= 1'b1;
+          // A command that a dev reset withdrew is finished without an
+          // acknowledge, so that a later command never takes its response.
+          cfg_ack <= !cmd_withdrawn_q & cfg_req_valid;
           cfg_state_q <= CFG_IDLE;
         end
       endcase
