@@ -304,7 +304,10 @@ class Checker:
                 pin_net[(instance, pin)] = net
         count = int(self.settings["SCAN_CHAINS"])
         flops = {name for name, component in components.items() if component["master"].startswith("SDF")}
-        plain = [name for name, component in components.items() if re.match(r"DFF[HL]Q", component["master"])]
+        # The divider registers make the divided clocks and stay plain flops.
+        divider = re.compile(r"u_clock_reset\\?/u_(dev|sec)_divider\\?/u_divider_reg$")
+        plain = [name for name, component in components.items()
+                 if re.match(r"DFF[HL]Q", component["master"]) and not divider.search(name)]
         if plain:
             self.fail("%d plain flops are not scan flops, such as %s" % (len(plain), plain[0]))
         seen = set()

@@ -41,7 +41,10 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   set row_band [expr {$y / $band}]
   set along [expr {$row_band % 2 ? -$x : $x}]
-  lappend flops [list "$rank$edge" $row_band $along $inst "$domain/$edge"]
+  # Divided-clock domains go first, so that a chain only ever passes from a
+  # slower tree into a faster one. The lockup latch then has half the slower
+  # period, at least one core period, before the next flop captures.
+  lappend flops [list "[expr {9 - $rank}]$edge" $row_band $along $inst "$domain/$edge"]
 }
 set flops [lsort -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $flops]]]
 set total [llength $flops]
@@ -106,7 +109,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
         set source [new_net "scan_lockup_${chain}_${latches}_q"]
         [$latch findITerm Q] connect $source
-        place_beside $latch $previous_inst
+        place_beside $latch $inst
         incr latches
       }
     }
