@@ -35,6 +35,10 @@ export FLOORPLAN_UTILIZATION = 0.52
 export FLOORPLAN_MARGIN = 1.08
 export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/pin_place.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+# The divider registers stay out of the chains and are clocked ahead of the
+# tree. Their phase registers are ordinary core flops.
+export DIVIDER_REGISTERS = u_clock_reset/u_dev_divider/* u_clock_reset/u_sec_divider/*
+export DIVIDER_PHASE_REGISTERS = */u_phase_reg
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macro_place.tcl
 export MACRO_HALO = 2.0 2.0
 export MACRO_PLACE_HALO = 2.0 2.0
@@ -59,8 +63,32 @@ export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_L
 export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L
 
 # Clock tree
+# The tree is LVT BUFx12 under a BUFx24 root. The skew bound leaves room under
+# the specification's 80 ps for the macro clock pins, the dividers and routing.
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
+export FLOW_CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L -sink_clustering_enable -repair_clock_nets
+export CTS_MAX_SKEW = 40
+export CLOCK_ROOT_CELL = BUFx24_ASAP7_75t_L
+export CLOCK_PAD_CELL = BUFx4_ASAP7_75t_L
+export CLOCK_LANDING_TOLERANCE = 30
+export CLOCK_PAD_LIMIT = 20
+export CLOCK_PAD_DELAY = 25
+# clk_core's insertion cap, less a margin for routing
+export CLOCK_MASTER_CAP = 330
+
 # Port budgets are set again from the built tree before timing repair.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 export FUNC_SDC_FILE = $(SDC_FILE)
 export SKIP_REPORT_METRICS = 1
+
+# Timing repair
+# Setup is repaired at the slow corner and hold at the fast one.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/pre_global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/pre_detail_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

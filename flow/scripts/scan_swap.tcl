@@ -12,9 +12,19 @@ if {$scan_enable eq "NULL"} {
   [$block findBTerm scan_en] connect $scan_enable
 }
 
+# Divider registers drive the divided clocks, so a chain load through them
+# would clock every dev and sec register from shifted data. They stay plain
+# flops, like the reset synchronizers. The phase registers beside them are
+# ordinary core flops and are scanned.
+source [file join [file dirname [info script]] dividers.tcl]
+set dividers [divider_registers]
+
 set swapped 0
 foreach inst [$block getInsts] {
   if {![regexp {^DFF([HL])QNx(\d)_(ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> edge drive flavour]} {
+    continue
+  }
+  if {$inst in $dividers} {
     continue
   }
   set twin [$db findMaster "SDF${edge}x${drive}_${flavour}"]
@@ -36,5 +46,8 @@ foreach inst [$block getInsts] {
   }
   [$scan_flop findITerm SE] connect $scan_enable
   incr swapped
+}
+foreach inst $dividers {
+  utl::report "Scan: [$inst getName] stays a plain flop"
 }
 utl::report "Scan: $swapped flops swapped for scan flops"

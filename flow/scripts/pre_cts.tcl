@@ -1,0 +1,122 @@
+# Clock tree preparation
+# The platform prices clock wires at about 51 ohm/um, while the trunks run on
+# M5 at about 19, which overstates the tree's insertion delay.
+
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+source [file join [file dirname [info script]] dividers.tcl]
+set dividers [divider_registers]
+
+# Clock generation cells
+# The divider registers and the cells from their outputs to the generated
+# clocks' source pins set the divided clocks' start-up delay. They get the
+# strongest LVT variant up to drive 4 and stand beside the root mux.
+set generated_sources {}
+foreach clock [all_clocks] {
+  if {[get_property $clock is_generated]} {
+    lappend generated_sources {*}[get_property $clock sources]
+  }
+}
+set divider_outputs {}
+foreach inst $dividers {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend divider_outputs [sta::db_to_sta_pin $iterm]
+    }
+  }
+}
+set path_cells [lmap cell [get_fanout -from $divider_outputs -flat -only_cells] { get_full_name $cell }]
+set generation $dividers
+foreach cell [get_fanin -to $generated_sources -flat -only_cells] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {[get_full_name $cell] in $path_cells && $inst ni $generation} {
+    lappend generation $inst
+  }
+}
+
+proc strongest_lvt {master} {
+  if {![regexp {^(\w+?)x(\d+)(f?)_ASAP7_75t_\w+$} [$master getName] -> base drive suffix]} {
+    return $master
+  }
+  set best $master
+  set best_drive 0
+  foreach drive {1 2 3 4} {
+    set candidate [[ord::get_db] findMaster "${base}x${drive}${suffix}_ASAP7_75t_L"]
+    if {$candidate ne "NULL"} {
+      set best $candidate
+      set best_drive $drive
+    }
+  }
+  return $best
+}
+
+set root_net [[[lindex $dividers 0] findITerm CLK] getNet]
+set root_mux ""
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set root_mux [$iterm getInst]
+  }
+}
+if {$root_mux eq ""} {
+  error "the divider registers' clock net [$root_net getName] has no driver"
+}
+foreach inst $generation {
+  set master [strongest_lvt [$inst getMaster]]
+  if {$master ne [$inst getMaster]} {
+    utl::report "Clock generation: [$inst getName] [[$inst getMaster] getName] -> [$master getName]"
+    $inst swapMaster $master
+  }
+}
+
+# Root buffer
+# The root mux is too weak for the trunk, so a buffer beside it drives the
+# tree and, after the tree is built, the divider registers. The tree builder
+# moves gates to the middle of their sinks, so the generation cells, the mux
+# and this buffer are locked beside the clock pin and kept from resizing. The
+# divider registers get their dont_touch once they are on the root again.
+set dbu [$block getDbUnitsPerMicron]
+lassign [$root_mux getLocation] root_x root_y
+insert_buffer -net [get_nets [$root_net getName]] -buffer_cell $::env(CLOCK_ROOT_CELL) \
+  -buffer_name clock_root_buffer -net_name clock_root \
+  -location [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]]
+set root_buffer [sta::sta_to_db_inst [get_cells clock_root_buffer*]]
+lappend generation $root_mux $root_buffer
+set ::clock_root_mux [$root_mux getName]
+foreach inst $generation {
+  $inst setLocation $root_x $root_y
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
+foreach inst $generation {
+  $inst setPlacementStatus LOCKED
+  if {$inst ni $dividers} {
+    set_dont_touch [sta::db_to_sta_inst $inst]
+  }
+}
+utl::report "Clock generation: [llength $generation] cells locked beside [$root_mux getName]"
+
+# Sinks kept out of the tree
+# The divider registers join the root net after the tree is built, so that
+# the divided clocks start early. SRAM and register file clock pins are hung
+# on the nearest leaf of their own tree afterwards, because the tree builder
+# would give them a macro tree of their own that lands far from the flops.
+set ::clock_detached {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && $inst ni $dividers} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal]} {
+      continue
+    }
+    if {![get_property [sta::db_to_sta_pin $iterm] is_register_clock]} {
+      continue
+    }
+    set kind [expr {$inst in $dividers ? "divider" : "macro"}]
+    lappend ::clock_detached [list [$inst getName] [[$iterm getMTerm] getName] [$net getName] $kind]
+    $iterm disconnect
+  }
+}
+utl::report "Clock tree: [llength $::clock_detached] clock pins kept out of the tree"
