@@ -78,6 +78,63 @@ $(PLACED_ODB): $(SYNTH_NETLIST) $(FUNC_SDC) $(PROJECT_DIR)/flow/config.mk $(FLOW
 	cp $(FUNC_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
 	$(ORFS) $@
 
+# Clock tree to GDS (laypnr)
+# laypnr's tree builder spends skew on data paths unless -max_skew bounds it,
+# so the bound joins the flow's own tree options here. Each stage leaves its
+# database in the results folder.
+ORFS_LATE := $(ORFS) CTS_ARGS='$$(FLOW_CTS_ARGS) -max_skew $$(CTS_MAX_SKEW)'
+CTS_ODB := $(ORFS_RESULTS)/4_cts.odb
+GRT_ODB := $(ORFS_RESULTS)/5_1_grt.odb
+ROUTED_ODB := $(ORFS_RESULTS)/5_route.odb
+FINAL_DEF := $(ORFS_RESULTS)/6_final.def
+FINAL_GDS := $(ORFS_RESULTS)/6_final.gds
+FINAL_SPEF := $(ORFS_RESULTS)/6_final.spef
+CTS_HOOKS := $(addprefix $(PROJECT_DIR)/flow/scripts/,dividers.tcl pre_cts.tcl post_cts.tcl)
+
+.PHONY: flow-cts flow-grt flow-route flow-final
+flow-cts: $(CTS_ODB)
+flow-grt: $(GRT_ODB)
+flow-route: $(ROUTED_ODB)
+flow-final: $(FINAL_DEF) $(FINAL_GDS)
+
+$(CTS_ODB): $(PLACED_ODB) $(CTS_HOOKS)
+	$(ORFS_LATE) clean_cts
+	$(ORFS_LATE) $@
+
+$(GRT_ODB): $(CTS_ODB) $(PROJECT_DIR)/flow/scripts/pre_global_route.tcl
+	$(ORFS_LATE) $@
+
+$(ROUTED_ODB): $(GRT_ODB) $(PROJECT_DIR)/flow/scripts/pre_detail_route.tcl
+	$(ORFS_LATE) $@
+
+$(FINAL_DEF): $(ROUTED_ODB)
+	$(ORFS_LATE) $(ORFS_LOGS)/6_report.log
+
+$(FINAL_GDS): $(FINAL_DEF)
+	$(ORFS_LATE) $@
+
+# ECO on the routed database (laypnr)
+# The round reads base/6_final.odb and writes the eco variant's 6_1_fill.odb,
+# from which the flow makes that variant's final report, DEF and GDS. The
+# flow's run target pipes through tee, which hides the tool's exit status, so
+# the round counts as done only when its database is there.
+ECO_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/eco
+SIGNOFF_SPEF_DIR := $(PROJECT_DIR)/build/signoff/$(DESIGN)/parasitics
+
+.PHONY: flow-eco
+flow-eco: $(FINAL_DEF)
+	mkdir -p $(ECO_RESULTS) $(ORFS_WORK)/logs/asap7/$(DESIGN)/eco
+	rm -f $(ECO_RESULTS)/6_1_fill.odb
+	cd $(FLOW_BUILD) && ECO_ODB=$(ORFS_RESULTS)/6_final.odb ECO_SDC=$(ORFS_RESULTS)/6_1_fill.sdc \
+	  ECO_SPEF_DIR=$(if $(filter $(PROJECT_DIR)/build/flow,$(FLOW_BUILD)),$(SIGNOFF_SPEF_DIR)) \
+	  ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_DEF=$(ECO_RESULTS)/6_1_fill.def \
+	  FAST_LIBS="$(FAST_LIB_FILES)" SLOW_LIBS="$(SLOW_LIB_FILES)" PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
+	  $(ORFS_LATE) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco.tcl \
+	  > $(ORFS_WORK)/logs/asap7/$(DESIGN)/eco/eco.log 2>&1 || { tail -30 $(ORFS_WORK)/logs/asap7/$(DESIGN)/eco/eco.log; exit 1; }
+	test -f $(ECO_RESULTS)/6_1_fill.odb || { tail -30 $(ORFS_WORK)/logs/asap7/$(DESIGN)/eco/eco.log; exit 1; }
+	cp $(ORFS_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ORFS_LATE) FLOW_VARIANT=eco do-6_report do-gds
+
 # Placed database checks (laypnr)
 # The func session fails on an unconstrained endpoint, an illegal macro or an
 # unconnected supply. In both sessions a constraint that names nothing shows as
@@ -170,6 +227,64 @@ check-floorplan-bad:
 	while read -r expected; do \
 	  grep -qF "$$expected" $(FLOW_BUILD)/floorplan_bad.txt || { echo "missed fault: $$expected"; exit 1; }; \
 	done < $(PROJECT_DIR)/tests/cases/floorplan_bad.expected
+
+# Clock and Vt targets on the final layout (laypnr for the clock checks)
+# The clock checks read the final DEF at the slow corner in functional mode,
+# with sign-off's slow-corner extraction when it belongs to this build, else
+# the flow's own. Each bad case must fail on every line of its .expected file.
+CHECK_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+DIVIDER_REGISTERS := $(shell sed -n 's/^export DIVIDER_REGISTERS = //p' $(PROJECT_DIR)/flow/config.mk)
+DIVIDER_PHASE_REGISTERS := $(shell sed -n 's/^export DIVIDER_PHASE_REGISTERS = //p' $(PROJECT_DIR)/flow/config.mk)
+SIGNOFF_SLOW_SPEF := $(if $(filter $(PROJECT_DIR)/build/flow,$(FLOW_BUILD)),$(wildcard $(SIGNOFF_SPEF_DIR)/SS.spef))
+CHECK_SPEF ?= $(if $(SIGNOFF_SLOW_SPEF),$(SIGNOFF_SLOW_SPEF),$(FINAL_SPEF))
+CROSSING_REPORT := $(FLOW_BUILD)/crossing_skew.txt
+CASES := $(PROJECT_DIR)/tests/cases
+
+# run_clock_check SCRIPT DEF SDC SPEF REPORT LOG
+run_clock_check = CHECK_DEF=$(2) CHECK_SDC=$(3) CHECK_SPEF=$(4) CHECK_REPORT=$(5) \
+  CHECK_LIBS="$(SLOW_LIB_FILES)" CHECK_LEFS="$(CHECK_LEFS)" \
+  CHECK_DIVIDERS="$(DIVIDER_REGISTERS)" CHECK_DIVIDER_PHASE="$(DIVIDER_PHASE_REGISTERS)" \
+  $(LAYPNR) -threads $(NUM_CORES) -exit $(PROJECT_DIR)/scripts/$(1) > $(6) 2>&1; \
+  status=$$?; grep -vE "^(read |\[INFO|\[WARNING|generated-by)" $(6); exit $$status
+
+# expect_failure LOG EXPECTED
+expect_failure = while read -r expected; do \
+  grep -qF "$$expected" $(1) || { echo "missed fault: $$expected"; exit 1; }; \
+  done < $(2)
+
+.PHONY: check-clock-tree check-crossing-skew check-vt check-clocks
+check-clock-tree: $(FINAL_DEF)
+	@$(call run_clock_check,check_clock_tree.tcl,$(FINAL_DEF),$(FUNC_SDC),$(CHECK_SPEF),,$(FLOW_BUILD)/clock_tree.log)
+
+check-crossing-skew: $(FINAL_DEF)
+	@$(call run_clock_check,check_crossing_skew.tcl,$(FINAL_DEF),$(FUNC_SDC),$(CHECK_SPEF),$(CROSSING_REPORT),$(FLOW_BUILD)/crossing_skew.log)
+
+check-vt: $(FINAL_DEF)
+	$(PYTHON) $(PROJECT_DIR)/scripts/check_vt.py --def $(FINAL_DEF)
+
+check-clocks: check-clock-tree check-crossing-skew check-vt
+
+.PHONY: check-clock-tree-bad check-crossing-skew-bad check-vt-bad check-clocks-bad
+check-clock-tree-bad:
+	mkdir -p $(FLOW_BUILD)
+	! ( $(call run_clock_check,check_clock_tree.tcl,$(CASES)/clock_bad.def,$(CASES)/clock_bad.sdc,$(CASES)/clock_bad.spef,,$(FLOW_BUILD)/clock_tree_bad.log) )
+	@$(call expect_failure,$(FLOW_BUILD)/clock_tree_bad.log,$(CASES)/clock_tree_bad.expected)
+
+check-crossing-skew-bad:
+	mkdir -p $(FLOW_BUILD)
+	! ( $(call run_clock_check,check_crossing_skew.tcl,$(CASES)/clock_bad.def,$(CASES)/clock_bad.sdc,$(CASES)/clock_bad.spef,$(FLOW_BUILD)/crossing_skew_bad.txt,$(FLOW_BUILD)/crossing_skew_bad.log) )
+	cat $(FLOW_BUILD)/crossing_skew_bad.txt
+	@$(call expect_failure,$(FLOW_BUILD)/crossing_skew_bad.log,$(CASES)/crossing_skew_bad.expected)
+
+check-vt-bad:
+	mkdir -p $(FLOW_BUILD)
+	! $(PYTHON) $(PROJECT_DIR)/scripts/check_vt.py --def $(CASES)/clock_bad.def > $(FLOW_BUILD)/vt_bad.log
+	cat $(FLOW_BUILD)/vt_bad.log
+	@$(call expect_failure,$(FLOW_BUILD)/vt_bad.log,$(CASES)/vt_bad.expected)
+
+check-clocks-bad: check-clock-tree-bad check-crossing-skew-bad check-vt-bad
 
 # CI flow part
 .PHONY: ci-flow
