@@ -28,27 +28,80 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.941, "target_ns": 0.941},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 5.0}
+    {
+      "port": "clk_core",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_dev_n", "active": "low", "sync": false},
-    {"port": "rst_sec_n", "active": "low", "sync": false}
+    {
+      "port": "rst_dev_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_sec_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "holbeach_atc_tb",
-    "files": ["model/atc_model_pkg.sv", "tb/atc_tb_pkg.sv", "tb/holbeach_atc_tb.sv"],
+    "files": [
+      "model/atc_model_pkg.sv",
+      "tb/atc_tb_pkg.sv",
+      "tb/atc_bench_pkg.sv",
+      "tb/holbeach_atc_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=misses",
+      "+test=completions",
+      "+test=invalidation",
+      "+test=purge",
+      "+test=rebind",
+      "+test=registers",
+      "+test=resets",
+      "+test=reset_lengths",
+      "+test=protocol",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/atc_model_pkg.sv",
-  "macros": ["fakeram_256x64", "fakeregfile_128x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/holbeach_atc_func.sdc"]},
-  "goal": {"figure": "bench_lookup_rate_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/holbeach_atc_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lookup_rate_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -195,7 +195,10 @@ module atc_pasid_table
   logic [HANDLES-1:0] waiting_vector;
   logic [HANDLES-1:0] sweeping_vector;
   logic [HANDLE_W-1:0] scan_q;
+  logic [HANDLE_W-1:0] checked_q;
   logic               stage_holds;
+  logic               retiring_seen_q;
+  logic               busy_seen_q;
   logic               drained;
 
   always_comb begin
@@ -222,7 +225,23 @@ module atc_pasid_table
   assign stage_holds = (stage_valid[0] & (stage_handle[0] == scan_q))
                      | (stage_valid[1] & (stage_handle[1] == scan_q))
                      | (stage_valid[2] & (stage_handle[2] == scan_q));
-  assign drained = (state_q[scan_q] == RETIRING) & !query_busy & !stage_holds;
+  // The query over the request table is registered before it is used. A
+  // handle counts as drained only if it was already retiring when it was
+  // queried, because no request or lookup can take a retiring handle, so
+  // nothing can join it in the cycle between query and use.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checked_q <= '0;
+      retiring_seen_q <= 1'b0;
+      busy_seen_q <= 1'b1;
+    end else begin
+      checked_q <= scan_q;
+      retiring_seen_q <= state_q[scan_q] == RETIRING;
+      busy_seen_q <= query_busy | stage_holds;
+    end
+  end
+
+  assign drained = retiring_seen_q & (state_q[checked_q] == RETIRING) & !busy_seen_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -243,7 +262,7 @@ module atc_pasid_table
         end
       end
       if (drained) begin
-        state_q[scan_q] <= SWEEP_WAIT;
+        state_q[checked_q] <= SWEEP_WAIT;
       end
       if (retire_valid) begin
         state_q[retire_handle] <= RETIRING;

@@ -1,0 +1,376 @@
+Holbeach-ATC verification
+=========================
+
+The block is verified at its ports by one self-checking testbench,
+``holbeach_atc_tb``, written from *Holbeach-ATC interface and behaviour*
+without reference to the RTL. The bench plays every neighbour of the block:
+the host behind the PCIe controller on the two TLP streams, a DMA engine on
+each lookup port, an AXI4-Lite master and the security manager. A reference
+model (``model/atc_model_pkg.sv``) says which responses the interface allows,
+and every lookup response, Translation Request, Invalidate Completion,
+register read and security acknowledge is checked as it happens.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``tb/holbeach_atc_tb.sv``
+     - the design (``dut``), clk_core and scan_clk, the timing checks on
+       dev and sec outputs, and the loop that steps the bench each cycle
+   * - ``tb/atc_bench_pkg.sv``
+     - class ``atc_bench``: the agents, the checkers and the tests
+   * - ``tb/atc_tb_pkg.sv``
+     - register offsets, reset lengths and the host's records
+   * - ``model/atc_model_pkg.sv``
+     - the reference model: host page table, binding and RUN histories,
+       and the rule that judges a response
+
+The bench drives clk_core at ``+period_ns`` (0.941 ns unless given) and
+scan_clk at 5 ns, with ``scan_mode`` and ``scan_en`` held at 0. It steps every
+agent a quarter period after each clk_core edge. A handshake at an edge is
+judged from the outputs sampled one step earlier and the inputs the bench was
+driving, which is what a neighbour's flop would capture.
+
+The neighbours' divided clocks are built as *Holbeach-ATC integration notes*,
+section Divided clocks, requires: a neighbour's clk_dev edge is the clk_core
+edge that ends a cycle with ``dev_phase`` high, and its clk_sec edge the one
+that ends a cycle with ``sec_phase`` high. The DMA engines and the AXI4-Lite
+master act only at those dev edges and the security manager only at those sec
+edges. Any change of a lookup port output, ``lkpN_inv_req`` or an AXI4-Lite
+output at another instant fails the run, and so does a change of ``sec_ack``
+or ``sec_ack_epoch`` away from a sec edge. Together with the checks that
+``dev_phase`` alternates every cycle and ``sec_phase`` is high one cycle in
+four, and only with ``dev_phase``, this checks the phase outputs against the
+block's own divided clocks.
+
+Agents
+------
+
+Host
+  Takes Translation Requests and Invalidate Completions on ``tlp_tx`` with
+  configurable back-pressure, and grants non-posted credits on
+  ``tlp_tx_np_credit``. Each Translation Request is answered from the host
+  page table after a random delay, so completions return out of order. A
+  test can plan, per page, an ignored request, a held one, or a completion
+  that fails one check (wrong stream, wrong sub-stream, T clear, integrity
+  bad, unsupported request, abort). A share of completions is followed by a
+  duplicate. Invalidate Requests are sent on ``tlp_rx`` in the order the test
+  gives.
+DMA engines
+  Each port issues lookups from a directed queue, or one every dev cycle from
+  a set of pages when streaming, with IDs unique among its lookups in
+  flight. Each engine answers ``lkpN_inv_req`` with a one-cycle
+  ``lkpN_inv_done`` after a delay the test sets, or holds it back.
+AXI4-Lite master
+  Runs the write and read channels independently, with address and data
+  skew and ``bready``/``rready`` held low for a chosen number of cycles.
+Security manager
+  Presents one request at a time and predicts ``sec_ack_epoch``.
+
+Resets are driven by the tests. Each domain's reset takes effect at its
+first clock edge after the input falls, and from then until the domain's
+second edge after release (for the dev and sec domains, as long as the input
+is low when the core reset drives them) the bench requires its ports to be
+closed: ``tlp_tx_valid`` and ``tlp_rx_ready`` low for the core domain, every
+lookup port ready and response and every AXI4-Lite ready and valid low for
+the dev domain, and ``sec_ack`` low for the sec domain. After a core reset
+the lookup ports must stay not ready for the 256 cycles of the clearing walk.
+What an agent had in flight when its domain was reset is dropped, and a
+response to a lookup taken before a dev or core reset fails the run. No
+output is judged before the first power-on reset has been asserted for 16
+cycles, so the bench may start from any register state. From 48 cycles after
+each power-on reset no control output may be unknown.
+
+Judging a lookup response
+-------------------------
+
+The model keeps the history of everything the bench did, each with the time
+it started and the time the bench saw it finished:
+
+- every version of every host mapping, with the time it was made and, per
+  port, the time after which it may no longer be used;
+- every binding entry's contents between binding commands, from the write of
+  ``BIND_CMD`` to the STATUS read that shows the command done;
+- every RUN change of every TDI, from the cycle ``sec_req_valid`` rose to the
+  acknowledge;
+- the completions that failed a check, and the requests the host ignored
+  or held, with the time a held one was answered.
+
+A response is allowed when some state that the ports let the block be in,
+at some time between the edge at which the lookup was taken and the edge at
+which the response was captured, gives that response. In detail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - status
+     - allowed when
+   * - OK
+     - a binding of the lookup's (PASID, function) may have been in place,
+       its TDI may have been in RUN, and a usable version of the page's
+       mapping allows the access and gives exactly the translated page
+   * - NO_PERMISSION
+     - as for OK, but a usable version denies the access, or no mapping
+       covers the page
+   * - NO_BINDING
+     - at some time in the window no binding was certainly in place
+   * - NOT_RUN
+     - a binding that may have been used had a TDI that may have been out
+       of RUN
+   * - COMPLETION_ERROR
+     - a completion for the same (PASID, function, page) failed a check in
+       the window
+   * - TIMEOUT
+     - the host ignored or held a request for the page for at least the
+       programmed timeout, and the response comes no earlier than that
+   * - REBOUND
+     - the lookup's binding was rewritten while it waited
+
+A version is usable on a port from the time the host made it until it is
+retired on that port. An invalidation retires the versions that it replaced
+at the edge at which that port first sees ``lkpN_inv_req`` for it, since the
+block answers every lookup that entered the pipeline before the walk's last
+slot ahead of the drain request. A purge that came with a new page table
+retires the old versions at ``sec_ack``, a rebinding at the STATUS read that
+shows the command done. Every translated page is unique to its version, and
+a completion that the block must drop (a duplicate, a stale tag, a request
+discarded by an invalidation, purge, rebinding or core reset) carries a page
+that no version has, so a fill from it shows as soon as it is used.
+
+Four allowances are written into the model, each where the interface names
+no output that marks the event:
+
+.. list-table::
+   :header-rows: 1
+
+   * - allowance
+     - cycles
+     - reason
+   * - completion error or timeout against the lookup's request edge
+     - 32
+     - a lookup taken just after a failing completion may still join its
+       request in S2 to S4
+   * - old epoch after ``sec_ack``
+     - 4
+     - a hit that left S4 just before the advance reaches the response
+       register one dev cycle later
+   * - old handle after the STATUS read shows a binding command done
+     - 8
+     - the read's data may overtake a hit that left S4 just before the
+       handle retired
+   * - timeout upper bound
+     - 40
+     - the entry retires no later than twice the programmed time after the
+       request was sent, plus the response path
+
+Other checks
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rule (*Holbeach-ATC interface and behaviour*, section)
+   * - every lookup taken is answered once, within twice the timeout plus
+       6,000 cycles, and no response comes for an ID not in flight
+     - Lookup ports
+   * - Translation Request format, IDE stream of the binding's TDI,
+       sub-stream 1, T set, reserved bits zero
+     - Translation Request and Completion
+   * - a Translation Request is offered only with a credit granted and not
+       used, and never for a TDI out of RUN
+     - Translation Request and Completion; Security port
+   * - no second request for a page of a handle while one is in flight, and
+       no OST index reused while its request may still be answered
+     - Lookup flow; Translation Request and Completion
+   * - a held ``tlp_tx`` beat and a held ``axil_bvalid`` or ``axil_rvalid``
+       stay unchanged until taken
+     - Translation Request and Completion; AXI4-Lite registers
+   * - Invalidate Completion fields, stream, sub-stream 0, T set, in the
+       order the requests arrived, and only after both ports' done
+     - Invalidation
+   * - ``lkpN_inv_req`` rises only for an executed Invalidate Request and
+       falls in the cycle after its done
+     - Invalidation
+   * - ``sec_ack`` one cycle, only for a request presented, with the epoch
+       predicted (advanced by one for leave RUN, unchanged otherwise)
+     - Security port
+   * - register reset values, field widths, read-only and unmapped
+       addresses, partial strobes, counters
+     - AXI4-Lite registers
+
+Runs
+----
+
+The bench has twelve runs, each a ``+test=`` plusarg. Every run starts with
+a power-on reset, and all but the register run then program the TDI streams,
+a timeout and a few bindings. Every run ends by draining every lookup and checking that every executed Invalidate
+Request was completed. The review findings are those of *Holbeach-ATC design
+review*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 15 15
+
+   * - run
+     - what it checks
+     - interface section
+     - finding
+   * - ``+test=workload``
+     - both ports offered a lookup every dev cycle: 1,000 dev cycles of hits
+       on a filled cache (``lookup_rate_pct``, one lookup per core cycle
+       required), uncontended hit latency on each port, then 1,000 dev
+       cycles with 6% misses and one 4 KiB invalidation against one lookup
+       per cycle less two slots per fill, one per further waiter and one per
+       set walked; HIT_COUNT over the hit window
+     - Latency and throughput
+     - R8
+   * - ``+test=misses``
+     - random traffic with completions out of order and duplicates, pages
+       of 4 KiB, 8 KiB, 16 KiB, 2 MiB, 4 MiB, 1 GiB and 4 GiB, every
+       permission case, NO_BINDING, NOT_RUN without a request, one request
+       for several waiters on both ports in one dev cycle, a 2 MiB fill
+       into a set holding a 4 KiB entry it covers and the reverse, more
+       pages in one set than ways, HIT_COUNT and MISS_COUNT
+     - Lookup flow; Requests that meet
+     - R17
+   * - ``+test=completions``
+     - each failing completion check on both ports' waiters, a tag never
+       issued, a duplicate carrying another page, the timeout bounds, and twice a
+       stale completion arriving while a new request holds its OST entry,
+       DROP_COUNT
+     - Translation Request and Completion
+     - R1
+   * - ``+test=invalidation``
+     - no credit ever granted: the request waits while 8 Invalidate
+       Requests are taken and completed; 8 taken while ``tlp_tx`` is
+       stalled; 4 KiB, 64 KiB, 2 MiB, 4 KiB inside 2 MiB and PASID-less
+       1 GiB ranges; a completion followed on the next beat by an
+       invalidation of its page; an unrelated invalidation with 20 misses
+       held; a request in flight discarded; done held back on one port;
+       dropped Invalidate Requests; INVALIDATE_COUNT
+     - Invalidation; Requests that meet
+     - R5, R7, R15, R16
+   * - ``+test=purge``
+     - leave RUN while both ports hit and miss on the TDI every dev cycle,
+       with the host's requests for it answered only after the acknowledge;
+       operations 2 and 3; leave RUN on a TDI not in RUN; 18 purges of one
+       TDI with pages cached under every epoch and looked up when the epoch
+       value comes round
+     - Security port
+     - R6
+   * - ``+test=rebind``
+     - binding read-back and distinct handles; rewriting a binding with 8
+       misses held (REBOUND, late completions dropped, new PASID's own
+       translation); rewriting while both ports hit and miss on it every
+       cycle, then rebinding another entry until the retired handle comes
+       back and looking up the old page under the new PASID; a binding moved
+       to another TDI
+     - AXI4-Lite registers; Requests that meet
+     - R4, R13
+   * - ``+test=registers``
+     - every register, widths, read-only and unmapped addresses, partial
+       strobes, a write and read issued together, channel skew and
+       back-pressure, TDI_RUN against the security port, phase output counts
+     - AXI4-Lite registers; Clocks and phase
+     - R9
+   * - ``+test=resets``
+     - each reset alone in mid-traffic with an access in the first cycle
+       after it; dev reset with requests in flight that still fill; dev
+       reset during a drain; sec reset with a purge in flight; core reset
+       with a request outstanding, a new PASID on the old page, and the old
+       completion arriving when a new request holds its OST index
+     - Resets
+     - R2, R3, R14, R15
+   * - ``+test=reset_lengths``
+     - power-on reset at 40 cycles; core, dev and sec resets and all three
+       at their minimum lengths at each core cycle of a clk_sec period with
+       traffic in flight; dev and core resets in each cycle of a lookup and
+       of an AXI4-Lite read; sec and core resets in each cycle of a
+       security request; all three in mid-traffic
+     - Resets
+     - R2, R12
+   * - ``+test=protocol``
+     - the testbench cases of *Protocol models*, section
+       Testbench cases: consecutive OST indices for single misses
+       (``ost_round_robin``), one response each for two waiters
+       (``first_waiter_replay_skip``), a rewritten binding with hits in
+       flight, lookups through a rebinding and an invalidation
+       (``invalidate_after_rebind``), hits in every stage at an
+       invalidation (``invalidate_drain_order``), an invalidation overtaking
+       a completion that brings a larger page
+       (``invalidate_next_to_small_request``), two fills into one set and
+       two for one page on consecutive beats
+       (``back_to_back_fills_same_set``), a first waiter's completion at 16
+       offsets around a purge (``fill_answer_across_leave_run``,
+       ``hit_across_leave_run``), a purge acknowledged within 1,000 cycles
+       with both ports saturated (``purge_under_saturation``), stale
+       completions after many reuses and after a timeout and a core reset
+       (``late_completion_after_reuse``), and a core reset with Invalidate
+       Requests buffered (``core_reset_with_buffered_invalidate``)
+     - Requests that meet; Invalidation; Resets
+     - R1, R6, R13, R14
+   * - ``+test=random +seed=1``, ``+test=random +seed=2``
+     - random traffic on four bindings with duplicates, back-pressure,
+       credit changes, faults and ignored requests, interleaved with
+       invalidations of every range, purges, rebindings and counter reads
+     - all
+     - all
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run
+     - meaning
+   * - ``lookup_rate_pct``
+     - ``+test=workload``
+     - lookups taken per core cycle, in percent, over 1,000 dev cycles of
+       hits on both ports
+   * - ``hit_latency_cycles``, ``max_hit_latency_cycles``
+     - ``+test=workload``
+     - the largest uncontended hit latency in core cycles, from the edge
+       that takes the request into the port register to the edge at which
+       ``lkpN_rsp_valid`` rises
+   * - ``mixed_rate_pct``
+     - ``+test=workload``
+     - lookups taken per core cycle, in percent, with misses, fills and one
+       invalidation
+   * - ``mixed_bound_pct``
+     - ``+test=workload``
+     - the rate the interface allows in that window
+
+The workload run is a few thousand core cycles long and its activity is the
+one used for power.
+
+Not tested
+----------
+
+- Shift mode, the scan chains and ``scan_out``.
+- More than 8 Invalidate Requests outstanding, and more than 255 credits,
+  which are outside the contract.
+- A completion delayed past 128 retirements of its own OST entry, which the
+  design does not exclude (finding R1).
+- The handle pool running empty (STATUS bit 2), which needs more binding
+  commands than a run can afford; the bench only checks that the bit reads 0
+  after reset.
+- Writes to BIND_CMD while a command is busy: the bench cannot make a
+  command last long enough to be sure that a second write lands inside it.
+- Completions with S set whose page is larger than 1 GiB are tested at
+  4 GiB only.
+- The exact cycle of a purge's epoch advance and of a handle's retirement,
+  which no output shows. The bench bounds them by the allowances above, so an
+  OK response formed after the advance but presented before ``sec_ack``
+  (``fill_answer_across_leave_run``, ``hit_across_leave_run``) is not told
+  apart from a legal one. Only one presented after the acknowledge fails.
+- The 1,000-cycle bound on a purge acknowledge under saturation is the
+  bench's own. The interface gives no number.
+- Consecutive OST indices are a finding of the protocol models that the
+  interface does not state yet.
