@@ -34,7 +34,8 @@ export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/floorplan_size.tcl
 export FLOORPLAN_UTILIZATION = 0.52
 export FLOORPLAN_MARGIN = 1.08
 export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/pin_place.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/post_floorplan.tcl
+export CLOCK_TAP_CELL = BUFx2_ASAP7_75t_L
 # The divider registers stay out of the chains and are clocked ahead of the
 # tree. Their phase registers are ordinary core flops.
 export DIVIDER_REGISTERS = u_clock_reset/u_dev_divider/* u_clock_reset/u_sec_divider/*
@@ -66,7 +67,7 @@ export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L
 # The tree is LVT BUFx12 under a BUFx24 root. The skew bound leaves room under
 # the specification's 80 ps for the macro clock pins, the dividers and routing.
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
-export FLOW_CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L -sink_clustering_enable -repair_clock_nets
+export FLOW_CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L -sink_clustering_size 30 -sink_clustering_max_diameter 45 -repair_clock_nets
 export CTS_MAX_SKEW = 40
 export CLOCK_ROOT_CELL = BUFx24_ASAP7_75t_L
 export CLOCK_PAD_CELL = BUFx4_ASAP7_75t_L
