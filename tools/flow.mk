@@ -68,8 +68,8 @@ flow-clean:
 
 flow-place: $(PLACED_ODB)
 
-FLOW_HOOKS := $(addprefix $(PROJECT_DIR)/flow/scripts/,floorplan_size.tcl pin_place.tcl scan_swap.tcl macro_place.tcl \
-  pdn.tcl scan_stitch.tcl)
+FLOW_HOOKS := $(addprefix $(PROJECT_DIR)/flow/scripts/,floorplan_size.tcl pin_place.tcl post_floorplan.tcl scan_swap.tcl \
+  dividers.tcl macro_place.tcl pdn.tcl scan_stitch.tcl)
 
 $(PLACED_ODB): $(SYNTH_NETLIST) $(FUNC_SDC) $(PROJECT_DIR)/flow/config.mk $(FLOW_HOOKS)
 	rm -rf $(addprefix $(ORFS_WORK)/,results logs objects reports)
