@@ -172,9 +172,11 @@ large page the bits below the page size come from the lookup's page.
 A miss sends one ATS Translation Request for its (handle, page), unless a
 request for the same handle and page is already in flight and held in the
 16-entry in-flight page table, in which case the lookup waits on that
-request. With all 16 places of that table taken, a miss sends a request of
-its own, so a second request for the same page can go out, and each is
-answered from its own completion. Either way the lookup is answered once the
+request. With all 16 places of that table taken, a miss sends a request of its own,
+unless a request sent while the table was full has the same handle and the
+same page bits [15:12]. Such a miss sends nothing, and its lookup replays as
+a fresh miss once that request has resolved. So one page of one handle never
+has two requests in flight. Either way the lookup is answered once the
 request resolves: the first waiter from the completion itself, and every
 further waiter by replaying through the pipeline in its own port's slot.
 
@@ -614,8 +616,7 @@ Requests that meet
      - the lookup gets the translation either way; whether as a hit or
        after a replay is free
    * - two misses on one page of one handle
-     - one Translation Request while the in-flight page table has room; both
-       are answered from the translation
+     - one Translation Request; both are answered from the translation
    * - the same page missed on both ports in one dev cycle
      - as two misses on one page; the order of the two responses is free
    * - an Invalidate Request against an accepted completion of its range

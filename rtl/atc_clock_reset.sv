@@ -137,13 +137,16 @@ module atc_clock_reset (
     power_on_seen <= power_on_rst;
   end
 
-  // Phase checks, from the first power-on reset on
+  // Phase checks, armed by a power-on reset and judged only once it has been
+  // released. The raw reset inputs gate the check as well, so that a random
+  // start state is never judged at the first edges, before any reset has
+  // reached the dividers.
   always_ff @(posedge clk_root) begin
-    phase_check_armed <= phase_check_armed | power_on_active;
+    phase_check_armed <= phase_check_armed | !all_reset_n;
   end
 
   always_ff @(posedge clk_root) begin
-    if (phase_check_armed && !scan_mode) begin
+    if (phase_check_armed && all_reset_n && !power_on_active && !scan_mode) begin
       assert (dev_phase == dev_edge);
       assert (sec_phase == sec_edge);
       assert (!sec_edge || dev_edge);

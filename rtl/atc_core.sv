@@ -128,6 +128,7 @@ module atc_core
   logic                  take1;
   logic                  accept_enable;
   logic                  core_ready_q;
+  logic                  pool_empty_core;
   logic [1:0]            done_seen;
   logic                  inv_request;
 
@@ -156,6 +157,7 @@ module atc_core
   logic                  clear_valid;
   logic [SET_W-1:0]      clear_set;
   logic                  writeback_valid;
+  logic                  writeback_next;
   logic [SET_W-1:0]      writeback_set;
   logic [WAYS-1:0]       writeback_ways;
   logic                  fill_read_valid;
@@ -262,6 +264,7 @@ module atc_core
   logic [HANDLE_W-1:0]   inv_kill_handle;
 
   logic [HANDLE_W-1:0]   fill_handle;
+  logic [TDI_W-1:0]      fill_tdi;
   logic [VPAGE_W-1:0]    fill_page;
   logic [VPAGE_W-1:0]    fill_mask;
   logic [PPAGE_W-1:0]    fill_translation;
@@ -289,6 +292,8 @@ module atc_core
   logic                  alloc_ready;
   logic [OST_INDEX_W-1:0] alloc_index;
   logic                  alloc_valid;
+  logic                  alloc_deferred;
+  logic                  untracked_hit;
   logic [HANDLE_W-1:0]   alloc_handle;
   logic [TDI_W-1:0]      alloc_tdi;
   logic                  alloc_port;
@@ -344,8 +349,29 @@ module atc_core
 
   // Lookup ports take requests only while every lookup they might still
   // hold can miss without finding the replay queue or the table full.
-  assign accept_enable = core_ready_q & !core_rst & ost_room & replay_room;
-  assign core_ready = core_ready_q;
+  // Every core register that dev flops read changes only at the core edge
+  // between two dev edges. In simulation clk_dev rises a delta after the core
+  // flops update, so a change on a shared edge would be seen a dev cycle
+  // earlier than in the netlist.
+  logic accept_q;
+  logic status_ready_q;
+  logic status_pool_empty_q;
+
+  always_ff @(posedge clk_core) begin
+    if (core_rst) begin
+      accept_q <= 1'b0;
+      status_ready_q <= 1'b0;
+      status_pool_empty_q <= 1'b0;
+    end else if (!dev_edge) begin
+      accept_q <= core_ready_q & ost_room & replay_room;
+      status_ready_q <= core_ready_q;
+      status_pool_empty_q <= pool_empty_core;
+    end
+  end
+
+  assign accept_enable = accept_q;
+  assign core_ready = status_ready_q;
+  assign pool_empty = status_pool_empty_q;
 
   atc_lookup_port u_lookup_port0 (
     .clk_dev         (clk_dev),
@@ -419,6 +445,7 @@ module atc_core
     .clear_valid       (clear_valid),
     .clear_set         (clear_set),
     .writeback_valid   (writeback_valid),
+    .writeback_next    (writeback_next),
     .writeback_set     (writeback_set),
     .writeback_ways    (writeback_ways),
     .fill_write_valid  (fill_write_valid),
@@ -552,6 +579,7 @@ module atc_core
     .kill_handle_retire  (kill_handle_retire),
     .kill_handle         (kill_handle),
     .fill_handle         (fill_handle),
+    .fill_tdi            (fill_tdi),
     .fill_page           (fill_page),
     .fill_mask           (fill_mask),
     .fill_set            (fill_set),
@@ -572,9 +600,11 @@ module atc_core
     .cam_key_page        (cam_key_page),
     .cam_hit             (cam_hit),
     .cam_index           (cam_index),
+    .untracked_hit       (untracked_hit),
     .alloc_ready         (alloc_ready),
     .alloc_index         (alloc_index),
     .alloc_valid         (alloc_valid),
+    .alloc_deferred      (alloc_deferred),
     .alloc_handle        (alloc_handle),
     .alloc_tdi           (alloc_tdi),
     .alloc_port          (alloc_port),
@@ -589,6 +619,7 @@ module atc_core
     .enqueue_data        (enqueue_data),
     .enqueue_live        (enqueue_live),
     .writeback_valid     (writeback_valid),
+    .writeback_next      (writeback_next),
     .writeback_set       (writeback_set),
     .writeback_ways      (writeback_ways),
     .rsp0_valid          (rsp0_valid),
@@ -639,7 +670,7 @@ module atc_core
     .retire_valid   (retire_valid),
     .retire_handle  (retire_handle),
     .handle_bound   (handle_bound),
-    .pool_empty     (pool_empty),
+    .pool_empty     (pool_empty_core),
     .pool_handle    (pool_handle),
     .query_handle   (query_handle),
     .query_busy     (query_busy),
@@ -662,6 +693,7 @@ module atc_core
     .clk             (clk_core),
     .rst             (core_rst),
     .scan_en         (scan_en),
+    .sec_edge        (sec_edge),
     .secq_valid      (secq_valid),
     .secq_op         (secq_op),
     .secq_tdi        (secq_tdi),
@@ -690,6 +722,7 @@ module atc_core
     .alloc_ready          (alloc_ready),
     .alloc_index          (alloc_index),
     .alloc_valid          (alloc_valid),
+    .alloc_deferred       (alloc_deferred),
     .alloc_handle         (alloc_handle),
     .alloc_tdi            (alloc_tdi),
     .alloc_port           (alloc_port),
@@ -705,6 +738,7 @@ module atc_core
     .cam_key_page         (cam_key_page),
     .cam_hit              (cam_hit),
     .cam_index            (cam_index),
+    .untracked_hit        (untracked_hit),
     .head_index           (head_index),
     .head_resolved        (head_resolved),
     .head_replay          (head_replay),
@@ -768,6 +802,7 @@ module atc_core
     .fill_clear_ways      (fill_clear_ways),
     .fill_tag             (fill_tag),
     .fill_handle          (fill_handle),
+    .fill_tdi             (fill_tdi),
     .fill_page            (fill_page),
     .fill_mask            (fill_mask),
     .fill_translation     (fill_translation),
@@ -911,7 +946,7 @@ module atc_core
     .clear_set     (clear_set),
     .core_ready    (core_ready_q),
     .sweep_needed  (epoch_sweep_work | handle_sweep_work),
-    .forced_needed (advance_blocked | (pool_empty & handle_sweep_waiting)),
+    .forced_needed (advance_blocked | (pool_empty_core & handle_sweep_waiting)),
     .sweep_valid   (sweep_valid),
     .sweep_forced  (sweep_forced),
     .sweep_set     (sweep_set),
@@ -969,7 +1004,7 @@ module atc_core
     end
   end
   assign index_in_table = cmd_index_q < 7'(PASID_ENTRIES);
-  assign bind_ready = !cmd_ctrl_q[31] | !pool_empty;
+  assign bind_ready = !cmd_ctrl_q[31] | !pool_empty_core;
   assign bind_write = (cfg_state_q == CFG_BIND) & index_in_table & bind_ready;
   assign cfg_read_valid = bind_write | (cfg_start & (cmd_op_q == OP_BIND_READ) & index_in_table);
   assign cfg_read_index = cmd_index_q;
@@ -1008,7 +1043,7 @@ module atc_core
         CFG_IDLE: begin
           if (cfg_capture) begin
             cfg_state_q <= CFG_RUN;
-          end else if (!cfg_req_valid) begin
+          end else if (!cfg_req_valid & !dev_edge) begin
             cfg_ack <= 1'b0;
           end
         end
@@ -1045,8 +1080,12 @@ module atc_core
         default: begin
           // A command that a dev reset withdrew is finished without an
           // acknowledge, so that a later command never takes its response.
-          cfg_ack <= !cmd_withdrawn_q & cfg_req_valid;
-          cfg_state_q <= CFG_IDLE;
+          // The acknowledge, like every level the dev domain reads, changes
+          // only between dev edges.
+          if (!dev_edge) begin
+            cfg_ack <= !cmd_withdrawn_q & cfg_req_valid;
+            cfg_state_q <= CFG_IDLE;
+          end
         end
       endcase
     end

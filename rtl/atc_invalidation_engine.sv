@@ -201,7 +201,7 @@ module atc_invalidation_engine
           end
         end
         DRAIN: begin
-          if ((drain_q == 4'd0) & dev_edge) begin
+          if ((drain_q == 4'd0) & !dev_edge) begin
             state_q <= REQUEST;
             inv_request <= 1'b1;
             port_done_q <= '0;
@@ -209,7 +209,7 @@ module atc_invalidation_engine
         end
         REQUEST: begin
           port_done_q <= port_done_q | done_seen | {2{dev_rst}};
-          if ((&(port_done_q | done_seen) | dev_rst) & (dev_edge | dev_rst)) begin
+          if ((&(port_done_q | done_seen) | dev_rst) & !dev_edge) begin
             state_q <= RELEASE;
             inv_request <= 1'b0;
           end

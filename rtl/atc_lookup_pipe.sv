@@ -64,6 +64,7 @@ module atc_lookup_pipe
 
   // Fill in progress
   input  logic [HANDLE_W-1:0]  fill_handle,
+  input  logic [TDI_W-1:0]     fill_tdi,
   input  logic [VPAGE_W-1:0]   fill_page,
   input  logic [VPAGE_W-1:0]   fill_mask,
   input  logic [SET_W-1:0]     fill_set,
@@ -88,11 +89,13 @@ module atc_lookup_pipe
   output logic [VPAGE_W-1:0]   cam_key_page,
   input  logic                 cam_hit,
   input  logic [OST_INDEX_W-1:0] cam_index,
+  input  logic                 untracked_hit,
 
   // Misses
   input  logic                 alloc_ready,
   input  logic [OST_INDEX_W-1:0] alloc_index,
   output logic                 alloc_valid,
+  output logic                 alloc_deferred,
   output logic [HANDLE_W-1:0]  alloc_handle,
   output logic [TDI_W-1:0]     alloc_tdi,
   output logic                 alloc_port,
@@ -109,6 +112,7 @@ module atc_lookup_pipe
 
   // Write-back of an invalidation or sweep read
   output logic                 writeback_valid,
+  output logic                 writeback_next,
   output logic [SET_W-1:0]     writeback_set,
   output logic [WAYS-1:0]      writeback_ways,
 
@@ -158,6 +162,7 @@ module atc_lookup_pipe
   logic [2:0]            s2_access;
   logic [HANDLE_W-1:0]   s2_handle;
   logic [TDI_W-1:0]      s2_tdi;
+  logic [EPOCH_W-1:0]    s2_epoch;
   logic [2:0]            s2_status;
   logic                  s2_answer;
 
@@ -177,6 +182,7 @@ module atc_lookup_pipe
   logic [2:0]            s3_access;
   logic [HANDLE_W-1:0]   s3_handle;
   logic [TDI_W-1:0]      s3_tdi;
+  logic [EPOCH_W-1:0]    s3_epoch;
   logic                  s3_bound;
   logic [2:0]            s3_status;
   logic                  s3_answer;
@@ -198,6 +204,7 @@ module atc_lookup_pipe
   logic [2:0]            s4_access;
   logic [HANDLE_W-1:0]   s4_handle;
   logic [TDI_W-1:0]      s4_tdi;
+  logic [EPOCH_W-1:0]    s4_epoch;
   logic                  s4_bound;
   logic [2:0]            s4_status;
   logic                  s4_answer;
@@ -207,13 +214,20 @@ module atc_lookup_pipe
   logic [1:0]            s4_size [WAYS];
   logic [PPAGE_W-1:0]    s4_word [WAYS];
   logic                  s4_cam_hit;
+  logic                  s4_untracked_hit;
   logic [OST_INDEX_W-1:0] s4_cam_index;
   logic                  s4_same_as_previous;
+  logic                  s4_same_as_second;
+  logic                  s4_same_as_third;
   logic [1:0]            s4_victim;
 
-  // Previous S4 miss, for a lookup of the same page one slot behind
-  logic                  previous_miss_q;
-  logic [OST_INDEX_W-1:0] previous_index_q;
+  // The last three S4 misses, for lookups of the same page up to three
+  // slots behind, which reach S3 before the in-flight page table shows the
+  // request, or find the table full. Entry 0 is the most recent.
+  logic                  recent_miss_q [3];
+  logic [HANDLE_W-1:0]   recent_handle_q [2];
+  logic [VPAGE_W-1:0]    recent_page_q [2];
+  logic [OST_INDEX_W-1:0] recent_index_q [3];
 
   // Round-robin victim of each set
   logic [1:0]            victim_q [SETS];
@@ -261,8 +275,9 @@ module atc_lookup_pipe
     s2_pasid <= s1_pasid;
     s2_func <= s1_func;
     s2_access <= s1_access;
-    s2_handle <= s1_handle;
-    s2_tdi <= s1_tdi;
+    s2_handle <= s1_fill_write ? fill_handle : s1_handle;
+    s2_tdi <= s1_fill_write ? fill_tdi : s1_tdi;
+    s2_epoch <= tdi_epoch[fill_tdi];
     s2_status <= s1_status;
     s2_answer <= s1_answer;
   end
@@ -306,6 +321,7 @@ module atc_lookup_pipe
     s3_handle <= s2_handle_found;
     s3_tdi <= s2_tdi_found;
     s3_bound <= s2_found;
+    s3_epoch <= s2_epoch;
     s3_status <= s2_status;
     s3_answer <= s2_answer;
   end
@@ -326,6 +342,8 @@ module atc_lookup_pipe
   logic [WAYS-1:0]       way_present;
   logic                  s3_is_lookup;
   logic                  s3_same_key;
+  logic                  s3_same_second;
+  logic                  s3_same_third;
   logic                  s4_is_lookup;
 
   assign live_epoch = tdi_epoch[s3_tdi];
@@ -382,6 +400,8 @@ module atc_lookup_pipe
   assign cam_key_handle = s3_handle;
   assign cam_key_page = s3_page;
   assign s3_same_key = s4_is_lookup & s3_is_lookup & (s3_handle == s4_handle) & (s3_page == s4_page);
+  assign s3_same_second = recent_miss_q[0] & s3_is_lookup & (s3_handle == recent_handle_q[0]) & (s3_page == recent_page_q[0]);
+  assign s3_same_third = recent_miss_q[1] & s3_is_lookup & (s3_handle == recent_handle_q[1]) & (s3_page == recent_page_q[1]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -414,13 +434,17 @@ module atc_lookup_pipe
     s4_handle <= s3_handle;
     s4_tdi <= s3_tdi;
     s4_bound <= s3_bound;
+    s4_epoch <= s3_is_lookup ? live_epoch : s3_epoch;
     s4_status <= s3_status;
     s4_answer <= s3_answer;
     s4_match <= way_match;
     s4_present <= way_present;
     s4_cam_hit <= cam_hit & s3_is_lookup;
+    s4_untracked_hit <= untracked_hit;
     s4_cam_index <= cam_index;
     s4_same_as_previous <= s3_same_key;
+    s4_same_as_second <= s3_same_second;
+    s4_same_as_third <= s3_same_third;
     s4_victim <= victim_q[s3_set];
     for (int way = 0; way < WAYS; way++) begin
       s4_perms[way] <= s3_tag[way][TAG_PERMS +: 4];
@@ -449,6 +473,8 @@ module atc_lookup_pipe
   logic [2:0]            lookup_status;
   logic                  miss;
   logic                  join_previous;
+  logic                  join_recent;
+  logic [OST_INDEX_W-1:0] recent_index;
   logic                  join_cam;
 
   assign s4_is_lookup = s4_lookup | s4_replay;
@@ -481,9 +507,12 @@ module atc_lookup_pipe
                    & (!s4_access[ACCESS_EXEC] | perms[PERM_EXEC])
                    & (!s4_access[ACCESS_PRIV] | perms[PERM_PRIV]);
 
-  // RUN and the binding are checked again here, so that a purge or a
-  // rebinding after S3 can neither be hit through nor allocate a request.
-  assign run_live = tdi_run[s4_tdi] & !(kill_tdi_valid & (kill_tdi == s4_tdi));
+  // RUN, the epoch and the binding are checked again here, for lookups and
+  // fill answers alike, so that a purge or a rebinding after S3, or after a
+  // fill's write slot, can neither be hit through, answer OK nor allocate a
+  // request. A lookup compares the epoch that S3 used, a fill answer the one
+  // that its write slot put in the tag.
+  assign run_live = tdi_run[s4_tdi] & !(kill_tdi_valid & (kill_tdi == s4_tdi)) & (tdi_epoch[s4_tdi] == s4_epoch);
   assign bound_live = handle_bound[s4_handle] & !(kill_handle_valid & kill_handle_retire & (kill_handle == s4_handle));
 
   always_comb begin
@@ -503,12 +532,25 @@ module atc_lookup_pipe
   end
 
   assign miss = s4_is_lookup & !answered;
-  assign join_previous = s4_same_as_previous & previous_miss_q;
+  // A miss joins the nearest earlier miss on its page, else the in-flight
+  // page table's entry. The owner of a request stays in the replay queue for
+  // at least four cycles, so a request joined this way still has a waiter.
+  assign join_previous = (s4_same_as_previous & recent_miss_q[0]) | s4_same_as_second | s4_same_as_third;
   assign join_cam = s4_cam_hit;
 
+  always_comb begin
+    recent_index = recent_index_q[2];
+    if (s4_same_as_previous) begin
+      recent_index = recent_index_q[0];
+    end else if (s4_same_as_second) begin
+      recent_index = recent_index_q[1];
+    end
+  end
+
   assign join_valid = miss & (join_previous | join_cam);
-  assign join_index = join_previous ? previous_index_q : s4_cam_index;
+  assign join_index = join_previous ? recent_index : s4_cam_index;
   assign alloc_valid = miss & !join_previous & !join_cam;
+  assign alloc_deferred = s4_untracked_hit;
   assign alloc_handle = s4_handle;
   assign alloc_tdi = s4_tdi;
   assign alloc_port = s4_port;
@@ -524,12 +566,24 @@ module atc_lookup_pipe
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      previous_miss_q <= 1'b0;
-      previous_index_q <= '0;
+      for (int depth = 0; depth < 3; depth++) begin
+        recent_miss_q[depth] <= 1'b0;
+      end
     end else begin
-      previous_miss_q <= miss;
-      previous_index_q <= alloc_valid ? alloc_index : join_index;
+      recent_miss_q[0] <= miss;
+      recent_miss_q[1] <= recent_miss_q[0];
+      recent_miss_q[2] <= recent_miss_q[1];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    recent_handle_q[0] <= s4_handle;
+    recent_handle_q[1] <= recent_handle_q[0];
+    recent_page_q[0] <= s4_page;
+    recent_page_q[1] <= recent_page_q[0];
+    recent_index_q[0] <= alloc_valid ? alloc_index : join_index;
+    recent_index_q[1] <= recent_index_q[0];
+    recent_index_q[2] <= recent_index_q[1];
   end
 
   assign hit_event = s4_is_lookup & answered & hit & (lookup_status == STATUS_OK) & !(s4_mute | dev_rst);
@@ -568,6 +622,7 @@ module atc_lookup_pipe
 
   // Write-back
   assign writeback_valid = (s4_inv_read | s4_sweep_read) & (s4_match != '0);
+  assign writeback_next = (s3_inv_read | s3_sweep_read) & (way_match != '0);
   assign writeback_set = s4_set;
   assign writeback_ways = s4_match;
 
@@ -598,6 +653,15 @@ module atc_lookup_pipe
       response_id = fill_rsp_id;
       response_status = fill_rsp_status;
       response_page = fill_rsp_page;
+      if (fill_rsp_status == STATUS_OK) begin
+        if (!run_live) begin
+          response_status = STATUS_NOT_RUN;
+          response_page = '0;
+        end else if (!bound_live) begin
+          response_status = STATUS_REBOUND;
+          response_page = '0;
+        end
+      end
     end
     if (s4_mute | dev_rst) begin
       response_valid = 1'b0;
@@ -605,6 +669,29 @@ module atc_lookup_pipe
   end
 
   assign response_port = !dev_edge;
+
+  // The response registers are read on dev edges, so they change only at the
+  // core edge between two dev edges. Port 1's S4 ends there. Port 0's S4 ends
+  // on a dev edge, so its response waits one core cycle in a holding register,
+  // which the port would only have sampled at the following dev edge anyway.
+  logic                  held_valid;
+  logic [LKP_ID_W-1:0]   held_id;
+  logic [PPAGE_W-1:0]    held_page;
+  logic [2:0]            held_status;
+
+  always_ff @(posedge clk) begin
+    if (rst | dev_rst) begin
+      held_valid <= 1'b0;
+      held_id <= '0;
+      held_page <= '0;
+      held_status <= 3'd0;
+    end else if (!response_port) begin
+      held_valid <= response_valid;
+      held_id <= response_valid ? response_id : '0;
+      held_page <= response_valid ? response_page : '0;
+      held_status <= response_valid ? response_status : 3'd0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst | dev_rst) begin
@@ -617,15 +704,14 @@ module atc_lookup_pipe
       rsp1_page <= '0;
       rsp1_status <= 3'd0;
     end else if (response_port) begin
+      rsp0_valid <= held_valid;
+      rsp0_id <= held_id;
+      rsp0_page <= held_page;
+      rsp0_status <= held_status;
       rsp1_valid <= response_valid;
       rsp1_id <= response_valid ? response_id : '0;
       rsp1_page <= response_valid ? response_page : '0;
       rsp1_status <= response_valid ? response_status : 3'd0;
-    end else begin
-      rsp0_valid <= response_valid;
-      rsp0_id <= response_valid ? response_id : '0;
-      rsp0_page <= response_valid ? response_page : '0;
-      rsp0_status <= response_valid ? response_status : 3'd0;
     end
   end
 
@@ -639,5 +725,9 @@ module atc_lookup_pipe
   assert property (@(posedge clk) disable iff (rst) (s4_is_lookup | s4_respond | (s4_fill_write & s4_answer)) |-> (s4_port == response_port));
   assert property (@(posedge clk) disable iff (rst) s4_is_lookup |-> $onehot0(s4_match));
   assert property (@(posedge clk) disable iff (rst) alloc_valid |-> alloc_ready);
+
+  // No OK response leaves S4 for a TDI out of RUN or under an old epoch
+  assert property (@(posedge clk) disable iff (rst)
+    (response_valid & (response_status == STATUS_OK)) |-> (tdi_run[s4_tdi] & (tdi_epoch[s4_tdi] == s4_epoch)));
 
 endmodule

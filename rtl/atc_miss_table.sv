@@ -23,6 +23,7 @@ module atc_miss_table
   output logic                 alloc_ready,
   output logic [OST_INDEX_W-1:0] alloc_index,
   input  logic                 alloc_valid,
+  input  logic                 alloc_deferred,
   input  logic [HANDLE_W-1:0]  alloc_handle,
   input  logic [TDI_W-1:0]     alloc_tdi,
   input  logic                 alloc_port,
@@ -40,6 +41,7 @@ module atc_miss_table
   input  logic [VPAGE_W-1:0]   cam_key_page,
   output logic                 cam_hit,
   output logic [OST_INDEX_W-1:0] cam_index,
+  output logic                 untracked_hit,
 
   // Replay queue head
   input  logic [OST_INDEX_W-1:0] head_index,
@@ -121,6 +123,7 @@ module atc_miss_table
   output logic [WAYS-1:0]      fill_clear_ways,
   output logic [63:0]          fill_tag,
   output logic [HANDLE_W-1:0]  fill_handle,
+  output logic [TDI_W-1:0]     fill_tdi,
   output logic [VPAGE_W-1:0]   fill_page,
   output logic [VPAGE_W-1:0]   fill_mask,
   output logic [PPAGE_W-1:0]   fill_translation,
@@ -308,7 +311,8 @@ module atc_miss_table
         owner_answered_q[entry] <= 1'b0;
         owner_live_q[entry] <= 1'b0;
       end else if (alloc_valid & (alloc_index == OST_INDEX_W'(entry))) begin
-        state_q[entry] <= UNSENT;
+        state_q[entry] <= alloc_deferred ? RESOLVED : UNSENT;
+        outcome_q[entry] <= REPLAY;
         if (alloc_lagging) begin
           gen_q[entry] <= alloc_gen;
         end
@@ -374,13 +378,39 @@ module atc_miss_table
 
   assign freed = |freeing;
 
-  // The next free entry is found for both outcomes of this cycle's S4, so
-  // that the late allocate decision only picks between two registers' inputs.
+  // Entries are allocated round-robin, the next free one after the last
+  // allocated, so that an index comes round only after 128 allocations and a
+  // tag only after 16,384. The next free entry is found for both outcomes of
+  // this cycle's S4, so that the late allocate decision only picks between
+  // two registers' inputs. Each search runs over the entries above the
+  // starting point and then over all of them, as one 256-bit lowest-one
+  // search, and both starting points come straight from registers.
   logic [OST_ENTRIES-1:0] free_others;
+  logic [OST_INDEX_W-1:0] last_alloc_q;
+  logic [OST_ENTRIES-1:0] above_next;
+  logic [OST_ENTRIES-1:0] above_last;
+
+  function automatic logic [OST_INDEX_W-1:0] first_after (input logic [OST_ENTRIES-1:0] vector,
+                                                          input logic [OST_ENTRIES-1:0] above);
+    logic [2*OST_ENTRIES-1:0] both;
+    logic [2*OST_ENTRIES-1:0] lowest;
+    both = {vector, vector & above};
+    lowest = both & (~both + 1'b1);
+    first_after = '0;
+    for (int entry = 0; entry < 2 * OST_ENTRIES; entry++) begin
+      if (lowest[entry]) begin
+        first_after = first_after | OST_INDEX_W'(entry);
+      end
+    end
+  endfunction
 
   always_comb begin
     free_others = free_vector;
     free_others[free_index_q] = 1'b0;
+    for (int entry = 0; entry < OST_ENTRIES; entry++) begin
+      above_next[entry] = OST_INDEX_W'(entry) > free_index_q;
+      above_last[entry] = OST_INDEX_W'(entry) > last_alloc_q;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -389,11 +419,15 @@ module atc_miss_table
       free_any_q <= 1'b1;
       free_count_q <= 8'd128;
       room <= 1'b0;
+      last_alloc_q <= '1;
     end else begin
-      free_index_q <= alloc_valid ? first_one(free_others) : first_one(free_vector);
+      free_index_q <= alloc_valid ? first_after(free_others, above_next) : first_after(free_vector, above_last);
       free_any_q <= alloc_valid ? (|free_others) : (|free_vector);
       free_count_q <= free_count_q + {7'd0, freed} - {7'd0, alloc_valid};
       room <= free_count_q >= 8'(RESERVE + 1);
+      if (alloc_valid) begin
+        last_alloc_q <= alloc_index;
+      end
     end
   end
 
@@ -425,6 +459,31 @@ module atc_miss_table
   logic [CAM_ENTRIES-1:0] cam_free;
   logic [3:0]             cam_slot_q;
   logic                   cam_slot_any_q;
+
+  // Requests allocated while every place of the table was taken are marked
+  // untracked, with four bits of their page. A miss whose handle and page bits
+  // match an untracked request in flight may be a second miss on its page, so
+  // S4 defers it: its entry resolves at once without a request, and the
+  // lookup replays from the queue as a fresh miss.
+  logic [OST_ENTRIES-1:0] untracked_q;
+  logic [3:0]             hint_q [OST_ENTRIES];
+  logic [OST_ENTRIES-1:0] untracked_match;
+
+  always_comb begin
+    for (int entry = 0; entry < OST_ENTRIES; entry++) begin
+      untracked_match[entry] = in_flight[entry] & untracked_q[entry] & (handle_q[entry] == cam_key_handle)
+                             & (hint_q[entry] == cam_key_page[3:0]);
+    end
+  end
+
+  assign untracked_hit = |untracked_match;
+
+  always_ff @(posedge clk) begin
+    if (alloc_valid) begin
+      untracked_q[alloc_index] <= !cam_slot_any_q;
+      hint_q[alloc_index] <= alloc_page[3:0];
+    end
+  end
 
   always_comb begin
     cam_hit = 1'b0;
@@ -459,6 +518,11 @@ module atc_miss_table
     end
   end
 
+  // Deferred misses send no request and take no place.
+  logic cam_insert;
+
+  assign cam_insert = alloc_valid & !alloc_deferred & cam_slot_any_q;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       cam_valid_q <= '0;
@@ -466,10 +530,10 @@ module atc_miss_table
       cam_slot_any_q <= 1'b1;
     end else begin
       cam_valid_q <= cam_live;
-      if (alloc_valid & cam_slot_any_q) begin
+      if (cam_insert) begin
         cam_valid_q[cam_slot_q] <= 1'b1;
       end
-      if (alloc_valid & cam_slot_any_q) begin
+      if (cam_insert) begin
         cam_slot_any_q <= |cam_free_others;
         cam_slot_q <= cam_first_other;
       end else begin
@@ -480,7 +544,7 @@ module atc_miss_table
   end
 
   always_ff @(posedge clk) begin
-    if (alloc_valid & cam_slot_any_q) begin
+    if (cam_insert) begin
       cam_handle_q[cam_slot_q] <= alloc_handle;
       cam_page_q[cam_slot_q] <= alloc_page;
       cam_entry_q[cam_slot_q] <= alloc_index;
@@ -706,6 +770,7 @@ module atc_miss_table
   assign fill_clear_ways = c_clear_q;
   assign fill_tag = {5'd0, c_perms_q, c_size_q, tdi_epoch[c_tdi_q], c_tdi_q, c_handle_q, c_page_q[VPAGE_W-1:SET_W], 1'b1};
   assign fill_handle = c_handle_q;
+  assign fill_tdi = c_tdi_q;
   assign fill_page = c_page_q;
   assign fill_mask = c_mask_q;
   assign fill_translation = c_translation_q;
@@ -831,9 +896,11 @@ module atc_miss_table
   assert property (@(posedge clk) disable iff (rst) alloc_valid |-> free_vector[alloc_index]);
   assert property (@(posedge clk) disable iff (rst) $onehot0(freeing));
   assert property (@(posedge clk) disable iff (rst) $onehot0(cam_match));
+  assert property (@(posedge clk) disable iff (rst) (alloc_valid & !alloc_deferred & cam_slot_any_q) |=> cam_valid_q[$past(cam_slot_q)]);
   assert property (@(posedge clk) disable iff (rst) join_valid |-> !free_vector[join_index]);
   assert property (@(posedge clk) disable iff (rst) pop_valid |-> waiting_q[pop_index]);
   assert property (@(posedge clk) disable iff (rst) (alloc_valid & !alloc_lagging) |-> (state_q[alloc_index] == FREE));
   assert property (@(posedge clk) disable iff (rst) (c_state_q == C_ANSWER) |-> (state_q[c_index_q] != ACCEPTED));
+  assert property (@(posedge clk) disable iff (rst) (alloc_valid & free_vector[OST_INDEX_W'(alloc_index + 1'b1)]) |=> (alloc_index == $past(alloc_index) + 1'b1));
 
 endmodule

@@ -7,6 +7,12 @@
 // write and fill read, a forced sweep read and the invalidation walk. A replay
 // of the slot's port goes ahead of its new lookup, and sweep reads fill the
 // idle slots. The chosen set goes straight to the tag array address pins.
+//
+// Port 1's slot ends on a dev edge, and the take that the port reads there
+// must come from a register that does not change on that edge. So port 1's
+// slot is reserved one cycle ahead, in port 0's slot, when nothing else waits
+// for it and S3 holds no invalidation or sweep read that will ask for its
+// write-back in that slot.
 module atc_slot_arbiter
   import atc_pkg::*;
 (
@@ -18,6 +24,7 @@ module atc_slot_arbiter
   input  logic                 clear_valid,
   input  logic [SET_W-1:0]     clear_set,
   input  logic                 writeback_valid,
+  input  logic                 writeback_next,
   input  logic [SET_W-1:0]     writeback_set,
   input  logic [WAYS-1:0]      writeback_ways,
   input  logic                 fill_write_valid,
@@ -94,9 +101,11 @@ module atc_slot_arbiter
 );
 
   logic slot_port;
-  logic port_valid;
   logic fill_write_here;
   logic replay_here;
+  logic reserved;
+  logic port1_wanted;
+  logic reserve;
   logic busy_clear;
   logic busy_writeback;
   logic busy_fill_write;
@@ -109,9 +118,10 @@ module atc_slot_arbiter
   logic use_port;
   logic use_idle_sweep;
   logic take0_q;
+  logic take1_q;
 
   assign slot_port = dev_edge;
-  assign port_valid = slot_port ? port1_valid : port0_valid;
+  assign reserved = slot_port & take1_q;
   assign fill_write_here = fill_write_valid & (!fill_write_answer | (fill_write_port == slot_port));
   assign replay_here = replay_valid & (replay_port == slot_port);
 
@@ -119,7 +129,7 @@ module atc_slot_arbiter
   assign use_clear = clear_valid;
   assign busy_clear = clear_valid;
   assign use_writeback = writeback_valid & !busy_clear;
-  assign busy_writeback = busy_clear | writeback_valid;
+  assign busy_writeback = busy_clear | writeback_valid | reserved;
   assign grant_fill_write = fill_write_here & !busy_writeback;
   assign busy_fill_write = busy_writeback | fill_write_here;
   assign grant_fill_read = fill_read_valid & !busy_fill_write;
@@ -129,23 +139,35 @@ module atc_slot_arbiter
   assign busy_inv = busy_forced | inv_valid;
   assign grant_replay = replay_here & !busy_inv;
   assign busy_replay = busy_inv | replay_here;
-  assign use_port = port_valid & !busy_replay;
-  assign use_idle_sweep = sweep_valid & !busy_replay & !port_valid;
+  assign use_port = slot_port ? reserved : (port0_valid & !busy_replay);
+  assign use_idle_sweep = sweep_valid & !busy_replay & !(slot_port ? port1_valid : port0_valid);
   assign grant_sweep = (sweep_valid & sweep_forced & !busy_fill_read) | use_idle_sweep;
 
-  // Port 0's slot ends one core cycle before the dev edge that reads take,
-  // so its take is held in a register for that cycle. Port 1's slot ends on
-  // the dev edge itself.
+  // Port 1 reservation
+  // Work that is still waiting after port 0's slot keeps port 1's slot, so
+  // fills, replays and walks are never starved by a busy port 1. Work that
+  // appears in the reserved slot waits for the next one.
+  assign port1_wanted = (fill_write_valid & !grant_fill_write & (!fill_write_answer | fill_write_port))
+                      | (fill_read_valid & !grant_fill_read)
+                      | (sweep_valid & sweep_forced & !grant_sweep)
+                      | (inv_valid & !grant_inv)
+                      | (replay_valid & replay_port);
+  assign reserve = port1_valid & !clear_valid & !writeback_next & !port1_wanted;
+
+  // Both takes change only at the core edge between two dev edges and hold
+  // across the next dev edge, where the port reads them.
   always_ff @(posedge clk) begin
     if (rst) begin
       take0_q <= 1'b0;
+      take1_q <= 1'b0;
     end else if (!dev_edge) begin
       take0_q <= use_port;
+      take1_q <= reserve;
     end
   end
 
   assign take0 = take0_q;
-  assign take1 = dev_edge & use_port;
+  assign take1 = take1_q;
 
   // Tag array access
   always_comb begin
@@ -224,5 +246,10 @@ module atc_slot_arbiter
   // One slot, one user
   assert property (@(posedge clk) disable iff (rst)
     $onehot0({use_clear, use_writeback, grant_fill_write, grant_fill_read, grant_sweep, grant_inv, grant_replay, use_port}));
+
+  // A reserved slot meets neither the clearing walk nor a write-back, and
+  // holds a port 1 request.
+  assert property (@(posedge clk) disable iff (rst) reserved |-> (!clear_valid & !writeback_valid & port1_valid));
+  assert property (@(posedge clk) disable iff (rst) !dev_edge |=> (writeback_valid == $past(writeback_next)));
 
 endmodule

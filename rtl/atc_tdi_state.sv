@@ -12,6 +12,7 @@ module atc_tdi_state
   input  logic                 clk,
   input  logic                 rst,
   input  logic                 scan_en,
+  input  logic                 sec_edge,
 
   // Security operations, four-phase
   input  logic                 secq_valid,
@@ -69,7 +70,9 @@ module atc_tdi_state
   // onto a value that cached entries may still hold. After the advance, three
   // cycles let every lookup then in S2 to S4 leave S4, where it sees RUN clear.
   // A request withdrawn by a sec reset is carried out but not acknowledged,
-  // so that a new request raised meanwhile is not taken as done.
+  // so that a new request raised meanwhile is not taken as done. The
+  // acknowledge changes only at a core edge that is not a sec edge, because
+  // the sec domain reads it.
   always_ff @(posedge clk) begin
     if (rst) begin
       state_q <= IDLE;
@@ -89,7 +92,7 @@ module atc_tdi_state
             end else begin
               state_q <= ACK;
             end
-          end else if (!secq_valid) begin
+          end else if (!secq_valid & !sec_edge) begin
             secq_ack <= 1'b0;
           end
         end
@@ -112,9 +115,11 @@ module atc_tdi_state
           end
         end
         default: begin
-          secq_ack <= secq_valid & !withdrawn_q;
-          secq_epoch <= tdi_epoch[tdi_q];
-          state_q <= IDLE;
+          if (!sec_edge) begin
+            secq_ack <= secq_valid & !withdrawn_q;
+            secq_epoch <= tdi_epoch[tdi_q];
+            state_q <= IDLE;
+          end
         end
       endcase
     end
