@@ -1,6 +1,7 @@
 // Divide-by-two stage from kit flops, stepped by advance, with its phase register
 module atc_clock_divider (
   input  logic clk,
+  input  logic divider_clk,
   input  logic rst,
   input  logic advance,
   input  logic advance_next,
@@ -28,7 +29,7 @@ module atc_clock_divider (
   assign phase_d = ~rising_next;
 
   DFFHQNx1_ASAP7_75t_L u_divider_reg (
-    .CLK(clk),
+    .CLK(divider_clk),
     .D  (divider_d),
     .QN (clk_out)
   );

@@ -52,6 +52,17 @@ proc generation_cells {dividers} {
 # Every load off the clock path moves behind a tap buffer of its own, and the
 # nets on the clock path are kept from repair.
 proc protect_clock_generation {dividers} {
+  # Buffers that synthesis put between a divider and its clock mux go, so
+  # that the divided clock starts at the register itself.
+  set path_buffers {}
+  foreach inst [generation_cells $dividers] {
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend path_buffers [get_full_name [sta::db_to_sta_inst $inst]]
+    }
+  }
+  if {[llength $path_buffers] > 0} {
+    remove_buffers {*}$path_buffers
+  }
   set path [generation_cells $dividers]
   set taps 0
   foreach inst [concat $dividers $path] {
@@ -84,5 +95,5 @@ proc protect_clock_generation {dividers} {
       set_dont_touch [get_nets [$net getName]]
     }
   }
-  utl::report "Clock generation: [llength $path] path cells, $taps tap buffers, path nets kept from repair"
+  utl::report "Clock generation: [llength $path_buffers] buffers removed, [llength $path] path cells, $taps tap buffers, path nets kept from repair"
 }

@@ -141,12 +141,8 @@ foreach clock [all_clocks] {
   }
 }
 set tolerance $::env(CLOCK_LANDING_TOLERANCE)
-set root_net ""
-foreach entry $::clock_detached {
-  if {[lindex $entry 3] eq "divider"} {
-    set root_net [lindex $entry 2]
-  }
-}
+# The master's tree starts at the root buffer's output.
+set root_net [get_name [get_nets -of_objects [get_pins -of_objects [get_cells clock_root_buffer*] -filter "direction == output"]]]
 
 # A divided clock that lands late delays the master's tree below the root,
 # leaving the divider registers and other gates on the root net. The

@@ -51,15 +51,21 @@ proc strongest_lvt {master} {
   return $best
 }
 
-set root_net [[[lindex $dividers 0] findITerm CLK] getNet]
+# Root mux and its output net, the root of the core tree
 set root_mux ""
-foreach iterm [$root_net getITerms] {
-  if {[$iterm isOutputSignal]} {
-    set root_mux [$iterm getInst]
+foreach inst [$block getInsts] {
+  if {[string map {\\ {}} [$inst getName]] eq $::env(CLOCK_ROOT_MUX)} {
+    set root_mux $inst
   }
 }
 if {$root_mux eq ""} {
-  error "the divider registers' clock net [$root_net getName] has no driver"
+  error "no instance $::env(CLOCK_ROOT_MUX)"
+}
+set root_net ""
+foreach iterm [$root_mux getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set root_net [$iterm getNet]
+  }
 }
 foreach inst $generation {
   set master [strongest_lvt [$inst getMaster]]
@@ -76,12 +82,22 @@ foreach inst $generation {
 # and this buffer are locked beside the clock pin and kept from resizing. The
 # divider registers get their dont_touch once they are on the root again.
 set dbu [$block getDbUnitsPerMicron]
-lassign [$root_mux getLocation] root_x root_y
+# The root goes to the middle of the logic above the SRAM band rather than
+# beside the clock pin: the tree then spans half the die's width, not all of
+# it, and the divided clocks start from the same point.
+set core_box [$block getCoreArea]
+set root_x [expr {([$core_box xMin] + [$core_box xMax]) / 2}]
+set root_y [expr {[$core_box yMin] + int(([$core_box yMax] - [$core_box yMin]) * $::env(CLOCK_ROOT_HEIGHT))}]
 insert_buffer -net [get_nets [$root_net getName]] -buffer_cell $::env(CLOCK_ROOT_CELL) \
   -buffer_name clock_root_buffer -net_name clock_root \
   -location [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]]
 set root_buffer [sta::sta_to_db_inst [get_cells clock_root_buffer*]]
 lappend generation $root_mux $root_buffer
+foreach inst [$block getInsts] {
+  if {[string match *_tap [$inst getName]] && [[$inst getMaster] getName] eq $::env(CLOCK_TAP_CELL)} {
+    lappend generation $inst
+  }
+}
 set ::clock_root_mux [$root_mux getName]
 foreach inst $generation {
   $inst setLocation $root_x $root_y
