@@ -36,7 +36,7 @@ export FLOORPLAN_MARGIN = 1.08
 export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/pin_place.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/post_floorplan.tcl
 export CLOCK_TAP_CELL = BUFx2_ASAP7_75t_L
-export CLOCK_ROOT_HEIGHT = 0.6
+export CLOCK_ROOT_HEIGHT =
 export CLOCK_ROOT_MUX = u_clock_reset/u_root_mux/u_mux
 # The divider registers stay out of the chains and are clocked ahead of the
 # tree. Their phase registers are ordinary core flops.

@@ -82,12 +82,17 @@ foreach inst $generation {
 # and this buffer are locked beside the clock pin and kept from resizing. The
 # divider registers get their dont_touch once they are on the root again.
 set dbu [$block getDbUnitsPerMicron]
-# The root goes to the middle of the logic above the SRAM band rather than
-# beside the clock pin: the tree then spans half the die's width, not all of
-# it, and the divided clocks start from the same point.
-set core_box [$block getCoreArea]
-set root_x [expr {([$core_box xMin] + [$core_box xMax]) / 2}]
-set root_y [expr {[$core_box yMin] + int(([$core_box yMax] - [$core_box yMin]) * $::env(CLOCK_ROOT_HEIGHT))}]
+# The root stays where placement put the root mux, beside the clock pin. A
+# root at the middle of the logic (CLOCK_ROOT_HEIGHT, a share of the core's
+# height) halves the tree's span, but the wire from the west pin to it cost
+# more than that saved (runs record of the clock trees).
+if {[info exists ::env(CLOCK_ROOT_HEIGHT)] && $::env(CLOCK_ROOT_HEIGHT) ne ""} {
+  set core_box [$block getCoreArea]
+  set root_x [expr {([$core_box xMin] + [$core_box xMax]) / 2}]
+  set root_y [expr {[$core_box yMin] + int(([$core_box yMax] - [$core_box yMin]) * $::env(CLOCK_ROOT_HEIGHT))}]
+} else {
+  lassign [$root_mux getLocation] root_x root_y
+}
 insert_buffer -net [get_nets [$root_net getName]] -buffer_cell $::env(CLOCK_ROOT_CELL) \
   -buffer_name clock_root_buffer -net_name clock_root \
   -location [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]]
