@@ -79,7 +79,7 @@
       "+test=reset_lengths",
       "+test=protocol",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=tables"
     ]
   },
   "spec": "doc/interface.rst",

@@ -187,6 +187,13 @@ Other checks
    * - no second request for a page of a handle while one is in flight, and
        no OST index reused while its request may still be answered
      - Lookup flow; Translation Request and Completion
+   * - a Translation Request on an OST index never repeats the tag of the
+       last request on that index, because every retirement advances the
+       generation
+     - Translation Request and Completion
+   * - after a binding write, ``BIND_HANDLE`` holds no handle of another valid
+       binding, and a binding read of the entry returns that handle
+     - AXI4-Lite registers
    * - a held ``tlp_tx`` beat and a held ``axil_bvalid`` or ``axil_rvalid``
        stay unchanged until taken
      - Translation Request and Completion; AXI4-Lite registers
@@ -275,8 +282,12 @@ review*.
    * - ``+test=registers``
      - every register, widths, read-only and unmapped addresses, partial
        strobes, a write and read issued together, channel skew and
-       back-pressure, TDI_RUN against the security port, phase output counts
-     - AXI4-Lite registers; Clocks and phase
+       back-pressure, TDI_RUN against the security port, phase output counts,
+       a sec reset released at each core cycle of a clk_sec period (the
+       acknowledge of the next request falls on the same sec edge), and an
+       ID read with ``scan_mode`` high and ``scan_en`` low, which must take
+       as many scan_clk edges as it takes clk_dev edges in functional mode
+     - AXI4-Lite registers; Clocks and phase; Resets
      - R9
    * - ``+test=resets``
      - each reset alone in mid-traffic with an access in the first cycle
@@ -314,12 +325,37 @@ review*.
        Requests buffered (``core_reset_with_buffered_invalidate``)
      - Requests that meet; Invalidation; Resets
      - R1, R6, R13, R14
-   * - ``+test=random +seed=1``, ``+test=random +seed=2``
+   * - ``+test=random +seed=1``
      - random traffic on four bindings with duplicates, back-pressure,
        credit changes, faults and ignored requests, interleaved with
        invalidations of every range, purges, rebindings and counter reads
      - all
      - all
+   * - ``+test=tables``
+     - a completion followed by an Invalidate Request for another page of
+       its PASID, on each of the first 24 OST entries; two 4 KiB pages of
+       one set that differ only in address bit 37; a second miss on a page
+       that is not tracked because the in-flight page table is full; two
+       pages missed twice each on alternate slots for 100 rounds; every OST
+       entry retired by a failed completion and then taken by misses that
+       wait on untracked requests; binding commands at indexes 32 and 40;
+       all 32 bindings written, read back and used; 200 rebindings at random
+       while both ports hit, each checked for a fresh handle that reads back
+       the same
+     - AXI4-Lite registers; Lookup flow; Invalidation
+     - R4, R13
+
+The TDI streams are chosen so that every bit of the IDE stream is set for
+one of TDIs 1 to 3 and clear for another.
+
+Faults found
+------------
+
+``+test=tables`` found that a binding read (``BIND_CMD`` = 2) at index 32
+returned the PASID, control and handle of whichever entry the Translation
+Request builder had last read, not zeros (cycle 10,688 of the run,
+``BIND_PASID`` read ``0x202``, the PASID of binding 1). The core now gives
+zeros for an index outside the table, and the run passes.
 
 Figures
 -------

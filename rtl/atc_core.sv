@@ -1058,9 +1058,9 @@ module atc_core
               cfg_rsp_rdata <= register_value;
             end
             if (cmd_op_q == OP_BIND_READ) begin
-              cfg_rsp_pasid <= read_pasid;
-              cfg_rsp_ctrl <= {read_valid, 19'd0, read_tdi, read_func};
-              cfg_rsp_handle <= read_handle;
+              cfg_rsp_pasid <= index_in_table ? read_pasid : '0;
+              cfg_rsp_ctrl <= index_in_table ? {read_valid, 19'd0, read_tdi, read_func} : '0;
+              cfg_rsp_handle <= index_in_table ? read_handle : '0;
             end
           end
         end
