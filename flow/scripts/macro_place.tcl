@@ -81,7 +81,10 @@ if {[lsort -integer [dict keys $ways]] ne {0 1 2 3}} {
 # shared out between the four channels.
 lassign [size_of [lindex $srams 0]] sram_width sram_height
 set sram_step [snap_up $sram_width 0 $site_width]
-set channel [snap [expr {($core_right - $core_left - 8 * $sram_step) / 4}] 0 $site_width]
+# The backs of neighbouring pairs keep a halo's width apart, since their M4
+# obstructions may not abut.
+set pair_gap [snap_up [expr {2 * $halo_x}] 0 $site_width]
+set channel [snap [expr {($core_right - $core_left - 8 * $sram_step - 3 * $pair_gap) / 4}] 0 $site_width]
 set x $core_left
 set sram_top [expr {$core_bottom + $sram_height}]
 set mouths {}
@@ -91,7 +94,7 @@ foreach way {0 1 2 3} {
   set x [expr {$x + $sram_step + $channel}]
   place_fixed [dict get $ways $way translation] $x $core_bottom R0
   lappend mouths [list $channel_left $x]
-  set x [expr {$x + $sram_step}]
+  set x [expr {$x + $sram_step + $pair_gap}]
 }
 utl::report [format "SRAM channels %.3f um wide" $channel]
 
