@@ -1,0 +1,112 @@
+Runs
+====
+
+Each row is one run of the flow on the committed scripts, at four or eight
+threads. Timing is at the slow corner, func mode. WNS and TNS are read after
+placement (``3_5_place_dp``) unless the stage says otherwise. Overflow is the
+number of global-route edges over capacity. The records beside this file
+give the paths, diagnosis and fix of the runs that decided something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells / area (um2)
+     - record
+   * - r01
+     - ``cf96e09`` to ``84fb53a``
+     - synthesis
+     - +3 to +13 (estimate)
+     -
+     -
+     -
+     -
+     - 85,226 / 16,991 to 72,229 / 15,497
+     - ``r01_first_synthesis.rst``
+   * - r02
+     - ``e556a2b``
+     - global placement
+     - -240.4 (at 3_3)
+     - -16.8
+     -
+     -
+     -
+     - 85,226 / 16,991
+     - ``r02_first_placement.rst``
+   * - r03
+     - ``5a13f7c``
+     - global placement
+     - -167.3 (at 3_3)
+     - -49.5
+     -
+     -
+     -
+     - 72,229 / 15,497
+     - ``r02_first_placement.rst``
+   * - r04
+     - ``9c916a9``
+     - global route
+     - -31.9 (at 3_3)
+     - -0.16
+     -
+     - 34
+     -
+     - 72,529 / 15,549
+     - ``r03_clock_trees.rst``
+   * - r05
+     - ``0d39a13``
+     - global route
+     - -10.4
+     - -0.010
+     -
+     - 33
+     -
+     - 72,529 / 15,549
+     - ``r03_clock_trees.rst``
+   * - r06
+     - ``164d35a``
+     - global route
+     - -36.2
+     - -0.095
+     -
+     - 181
+     -
+     - 79,623 / 16,377
+     - ``r03_clock_trees.rst``
+   * - r07
+     - ``2b9fa19`` + flow of ``203b4ae``
+     - global route
+     - -52.5
+     - -0.114
+     -
+     - 93
+     -
+     - 79,623 / 16,377
+     - ``r03_clock_trees.rst``
+   * - r08
+     - ``203b4ae``
+     - global route
+     -
+     -
+     -
+     - 155
+     -
+     - 79,623 / 16,377
+     - ``r03_clock_trees.rst``
+   * - r09
+     - ``8906ea4``
+     - detailed route
+     - -22.9; 0 at global route
+     - -0.149; 0 at global route
+     - +24.3 (SS, global route)
+     - 190
+     - 3 (M4 spacing at abutting SRAMs)
+     - 79,623 / 16,377
+     - ``r03_clock_trees.rst``, ``r04_routing.rst``
