@@ -17,10 +17,10 @@ bench:
 
 # Testbench, coverage and mutants
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 # What CI runs on every landing
-ci: bench ci-flow
+ci: function ci-flow
 
 # Whole sign-off of the final layout
 signoff:
