@@ -341,6 +341,8 @@ retires, and its waiters are answered TIMEOUT. The entry is retired no
 earlier than the programmed time and no later than twice it. Retiring an
 entry, for any reason, advances its 7-bit generation, so a completion that
 arrives later is dropped by check 1.
+Entries are allocated round-robin, the next free entry after the last one
+allocated, so that a tag recurs only after many allocations.
 
 Invalidation
 ------------

@@ -307,8 +307,10 @@ review*.
      - R2, R12
    * - ``+test=protocol``
      - the testbench cases of *Protocol models*, section
-       Testbench cases: consecutive OST indices for single misses
-       (``ost_round_robin``), one response each for two waiters
+       Testbench cases: consecutive OST indices for 130 single misses
+       after the power-on reset, each request's generation counting the
+       earlier requests on its index (``ost_round_robin``), one response
+       each for two waiters
        (``first_waiter_replay_skip``), a rewritten binding with hits in
        flight, lookups through a rebinding and an invalidation
        (``invalidate_after_rebind``), hits in every stage at an
@@ -338,7 +340,10 @@ review*.
        that is not tracked because the in-flight page table is full; two
        pages missed twice each on alternate slots for 100 rounds; every OST
        entry retired by a failed completion and then taken by misses that
-       wait on untracked requests; binding commands at indexes 32 and 40;
+       wait on untracked requests; every OST index in turn holding an
+       untracked request with a second miss on its page, in rounds that
+       aborted fillers move onto indices not yet reached; binding commands
+       at indexes 32 and 40;
        all 32 bindings written, read back and used; 200 rebindings at random
        while both ports hit, each checked for a fresh handle that reads back
        the same
@@ -386,10 +391,232 @@ Figures
 The workload run is a few thousand core cycles long and its activity is the
 one used for power.
 
+Scan shift and four-state checks
+--------------------------------
+
+Two short simulations of our own sit beside the bench. One shifts data
+through every scan chain of the final netlist, and the other starts the RTL
+from all X and checks that the power-on reset leaves no control output
+unknown. Both use the kit's RVT cell models, copied at run time under the
+LVT and SLVT names, with timing off.
+
+Scan shift
+~~~~~~~~~~
+
+``make check-scan-shift`` first traces the chains in the final netlist
+(``scripts/scan_chains.py``). Each chain is followed from ``scan_in[i]``
+through buffers, inverters and lockup latches to the next scan flop's SI pin,
+and on to ``scan_out[i]``. The kit's SDFH flops have only QN, so the data
+inverts at every flop, and the buffers and inverters that repair put on the
+chain add their own inversions. The trace fails if a chain breaks, branches
+or ends on another chain's output, if a scan flop is on no chain or on two,
+or if two chains differ in length by more than 2 flops.
+
+The testbench (``tests/scan/scan_shift_tb.sv``) holds ``scan_mode`` and
+``scan_en`` high, clk_core low and the resets released, and runs scan_clk at
+5 ns from an all-X start. At each falling edge it records every
+``scan_out`` bit and drives a new random bit into every ``scan_in``, for the
+longest chain plus 256 cycles. For each chain it then finds the smallest
+delay at which ``scan_out`` repeats ``scan_in``, with one fixed inversion, on
+every cycle from that delay to the end (at least 64 cycles). That delay must
+equal the traced length and the inversion the traced polarity. The memories
+are empty modules, because shift never reaches them.
+
+In the model copies each flop's QN changes one 10 ps step after its clock.
+Without that step a zero-delay simulation could let a flop's new output reach
+the next flop of its chain before a longer branch of the clock tree has
+clocked that flop. The run below also passed without the step.
+
+Results on the final netlist of run ``r10`` (13,747 scan flops, 91,372
+cells):
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - flops
+     - inverters on the chain
+     - lockup latches
+     - polarity at ``scan_out``
+     - measured length
+     - result
+   * - 0
+     - 860
+     - 10
+     - 1
+     - true
+     - 860
+     - pass
+   * - 1
+     - 860
+     - 6
+     - 1
+     - true
+     - 860
+     - pass
+   * - 2
+     - 860
+     - 0
+     - 0
+     - true
+     - 860
+     - pass
+   * - 3 to 15
+     - 859 each
+     - 0 to 92 (always even)
+     - 0
+     - inverted
+     - 859 each
+     - pass
+
+The simulation of 1,116 scan_clk cycles took 2.3 s and 380 MB, and the
+whole target 4.5 s. The placed netlist of the same run (``SCAN_NETLIST``
+set to ``build/flow/placed.v``) passed with the same lengths and no
+inverters on any chain yet.
+
+``make check-scan-shift-bad`` makes a copy of the netlist by the rule in
+``tests/cases/scan_shift_bad.sed``, which ties the SI pin of the first scan
+flop in the file low. On ``r10`` that cut chain 8 after 721 flops and left
+138 flops on no chain. The trace of the copy failed on both, and the shift of
+the copy, judged against the intact netlist's lengths, reported chain 8 as
+broken and the other 15 as passing.
+
+The check leaves out shift timing (the cells have no delays, so hold on the
+chain paths and the lockup latches' purpose are left to sign-off's timing in
+shift mode), the capture cycle, and the scan_en tree. It uses one seed.
+
+Four-state start
+~~~~~~~~~~~~~~~~
+
+``make check-four-state`` simulates the RTL with the kit's models for the
+cells that it instantiates (clock muxes, divider and phase flops, clock gate,
+reset synchronizers), our register-file models, and a copy of the kit's
+256x64 SRAM model. That model ORs the write data into the old word, so the
+copy is corrected to write the word. Every register starts at X. All inputs
+other than the clocks and resets are held at known idle values, and
+clk_core runs at 941 ps.
+
+The resets follow ``tests/four_state/power_on.seq``. A power-on reset that
+asserts all three inputs at once from an all-X start leaves the dividers
+unknown, because the pulse counter that resets them is still X when the
+pulse is due. The sequence therefore asserts ``rst_core_n`` alone first, so
+that the power-on detector and the counter settle, and then all three
+together for the minimum length of *Holbeach-ATC interface and behaviour*,
+section Resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - asserted
+     - clk_core cycles
+     - outputs judged
+   * - 1
+     - ``rst_core_n``
+     - 8
+     - no
+   * - 2
+     - all three
+     - 40
+     - no
+   * - 3
+     - none (clearing walk)
+     - 300
+     - yes
+   * - 4
+     - ``rst_dev_n``
+     - 8
+     - yes
+   * - 5
+     - none
+     - 40
+     - yes
+   * - 6
+     - ``rst_sec_n``
+     - 16
+     - yes
+   * - 7
+     - none
+     - 40
+     - yes
+   * - 8
+     - ``rst_core_n``
+     - 32
+     - yes
+   * - 9
+     - none
+     - 300
+     - yes
+
+From step 3 on, the testbench reads every control output 10 ps before each
+rising and falling edge of clk_core and fails if any bit is X or Z. The 24
+control outputs are ``dev_phase``, ``sec_phase``, ``tlp_tx_valid``,
+``tlp_rx_ready``, ``lkpN_req_ready``, ``lkpN_rsp_valid``, the three bits of
+``lkpN_rsp_status`` and ``lkpN_inv_req`` for both ports, ``axil_awready``,
+``axil_wready``, ``axil_bvalid``, ``axil_arready``, ``axil_rvalid``,
+``axil_bresp``, ``axil_rresp`` and ``sec_ack``.
+
+On the RTL of commit ``9f217b0`` none of them was unknown at any of the
+1,472 edges. The simulation took 0.4 s.
+
+``make check-four-state-bad`` runs the sequence in
+``tests/cases/four_state_bad.seq``, which asserts all three resets at time 0.
+20 of the 24 outputs were unknown at every judged edge, all but the two core
+handshakes and the two AXI4-Lite response codes, because the dev and sec
+domains never saw a known clock. The divider phase assertions in the RTL
+fired as well. As a probe outside the make targets, a copy of the security
+port whose ``sec_ack`` was not reset made ``sec_ack`` unknown at 23 edges
+after release, and the check failed.
+
+The check judges only the control outputs listed above, with idle inputs
+and no traffic. A register that is not reset but takes a known value before
+the reset ends is not found. The netlist is not run in four states.
+
+Surviving mutants
+-----------------
+
+The sign-off mutant run of this bench catches 26 of 30 mutants over all
+modules and 14 of 20 in control logic. These survive:
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - why it survives
+   * - handle state read of the PASID table (one handle frees with another's
+       sweep state)
+     - needs a handle bound while a higher one is swept, then reissued while
+       still bound, which takes over 200 binding commands with both ports
+       saturated; not written yet
+   * - sec divider ``rising`` inverted
+     - moves every security acknowledge by one sec cycle, and the interface
+       gives no acknowledge latency
+   * - OST entry owner port held during a core reset
+     - no entry is in flight after a core reset, so the value is never read
+   * - OST entry outcome kept at allocation
+     - shows only when a deferred miss takes that one entry while its last
+       outcome was an error; the rounds over untracked requests put deferred
+       misses on entries left by filled requests
+   * - TDI drain count advanced by one
+     - lengthens the purge drain by a cycle, which the interface allows
+   * - ``tr_live`` in the request pointer
+     - changes only the order of Translation Requests waiting for credit,
+       which the interface leaves free
+   * - timeout age limit
+     - an entry times out at age 1, so the age never reaches 2 while the entry
+       is in flight
+   * - binding command capture (``cfg_ack``)
+     - not analysed
+   * - third-recent join
+     - not analysed; the join falls back to the in-flight page table
+   * - port 1 push
+     - not analysed
+
 Not tested
 ----------
 
-- Shift mode, the scan chains and ``scan_out``.
+- Scan capture and test patterns. Shift is run only by the scan shift check
+  above, without timing.
 - More than 8 Invalidate Requests outstanding, and more than 255 credits,
   which are outside the contract.
 - A completion delayed past 128 retirements of its own OST entry, which the
@@ -409,4 +636,9 @@ Not tested
 - The 1,000-cycle bound on a purge acknowledge under saturation is the
   bench's own. The interface gives no number.
 - Consecutive OST indices are a finding of the protocol models that the
-  interface does not state yet.
+  interface does not state yet. Two checks rest on it: ``ost_round_robin``
+  and the ``+test=tables`` rounds over untracked requests, which fail if
+  fewer than all 128 indices carry one, so an entry that is never freed
+  shows there. The generation check of ``ost_round_robin`` also rests on
+  nothing before it retiring an entry without a request (no deferred miss,
+  discard or timeout), which holds for that opening sequence only.
