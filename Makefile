@@ -17,14 +17,14 @@ bench:
 
 # Testbench, coverage and mutants
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 # What CI runs on every landing
 ci: function ci-flow
 
 # Whole sign-off of the final layout
 signoff:
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/holbeach_atc
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT)/holbeach_atc
 
 clean:
 	rm -rf build/*

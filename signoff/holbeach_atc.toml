@@ -63,3 +63,19 @@ output_ns = [0.0, 1.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
+
+# Netlist structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from a slower clock tree into a faster one"
+
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp", "axil_rresp", "tlp_tx_t"]
+reason = "every AXI4-Lite access answers OKAY, and every TLP the block sends carries the IDE T bit"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]", "tlp_rx_data"]
+reason = "registers are word-aligned, and the receive beat's bits outside the fields of a Translation Completion or Invalidate Request are not used"
