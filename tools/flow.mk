@@ -121,11 +121,16 @@ $(FINAL_GDS): $(FINAL_DEF)
 ECO_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/eco
 SIGNOFF_SPEF_DIR := $(PROJECT_DIR)/build/signoff/$(DESIGN)/parasitics
 
+# The round reads one mode's constraints; ECO_MODE_SDC picks them (shift-mode
+# hold is repaired with the shift SDC), and ECO_START the database it starts from.
+ECO_START ?= $(ORFS_RESULTS)/6_final.odb
+ECO_MODE_SDC ?= $(ORFS_RESULTS)/6_1_fill.sdc
+
 .PHONY: flow-eco
 flow-eco: $(FINAL_DEF)
 	mkdir -p $(ECO_RESULTS) $(ORFS_WORK)/logs/asap7/$(DESIGN)/eco
 	rm -f $(ECO_RESULTS)/6_1_fill.odb
-	cd $(FLOW_BUILD) && ECO_ODB=$(ORFS_RESULTS)/6_final.odb ECO_SDC=$(ORFS_RESULTS)/6_1_fill.sdc \
+	cd $(FLOW_BUILD) && ECO_ODB=$(ECO_START) ECO_SDC=$(ECO_MODE_SDC) \
 	  ECO_SPEF_DIR=$(if $(filter $(PROJECT_DIR)/build/flow,$(FLOW_BUILD)),$(SIGNOFF_SPEF_DIR)) \
 	  ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_DEF=$(ECO_RESULTS)/6_1_fill.def \
 	  FAST_LIBS="$(FAST_LIB_FILES)" SLOW_LIBS="$(SLOW_LIB_FILES)" PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
@@ -285,6 +290,71 @@ check-vt-bad:
 	@$(call expect_failure,$(FLOW_BUILD)/vt_bad.log,$(CASES)/vt_bad.expected)
 
 check-clocks-bad: check-clock-tree-bad check-crossing-skew-bad check-vt-bad
+
+# Scan shift and four-state simulations (poppy)
+# Both use the kit's RVT cell models, copied at run time under the LVT and
+# SLVT names, with timing off. The shift test reads the chains' lengths and
+# polarities traced from the netlist itself, and every chain must return its
+# input delayed by exactly that length. Each run must also print its PASS line.
+SCAN_BUILD := $(PROJECT_DIR)/build/scan
+SCAN_NETLIST ?= $(ORFS_RESULTS)/6_final.v
+SCAN_CHAINS := $(shell sed -n 's/^export SCAN_CHAINS = //p' $(PROJECT_DIR)/flow/config.mk)
+SCAN_TRACE := $(PYTHON) $(PROJECT_DIR)/scripts/scan_chains.py --chains $(SCAN_CHAINS)
+CELL_MODELS := $(PYTHON) $(PROJECT_DIR)/scripts/cell_models.py --models $(PLATFORM_DIR)/verilog/stdcell
+
+# scan_shift NETLIST HEADER_DIR LOG
+scan_shift = $(POPPY) sim -nospecify --threads $(NUM_CORES) --seed $(SIM_SEED) --top scan_shift_tb +incdir+$(2) \
+  $(foreach vt,R L SL,$(SCAN_BUILD)/cells_delayed/cells_$(vt).v) $(PROJECT_DIR)/tests/scan/macro_stubs.v \
+  $(1) $(PROJECT_DIR)/tests/scan/scan_shift_tb.sv > $(3) 2>&1; \
+  status=$$?; grep -v "warning" $(3); test $$status -eq 0 && grep -q "^scan shift: PASS" $(3)
+
+.PHONY: check-scan-shift check-scan-shift-bad
+check-scan-shift: $(FINAL_DEF)
+	mkdir -p $(SCAN_BUILD)
+	$(CELL_MODELS) --out $(SCAN_BUILD)/cells_delayed --flop-delay
+	$(SCAN_TRACE) --netlist $(SCAN_NETLIST) --header $(SCAN_BUILD)/scan_chains.svh
+	@$(call scan_shift,$(SCAN_NETLIST),$(SCAN_BUILD),$(SCAN_BUILD)/scan_shift.log)
+
+# A copy of the netlist with one chain cut must fail the trace, and the shift
+# too when the shift expects the intact netlist's chains.
+SCAN_BAD := $(SCAN_BUILD)/bad
+check-scan-shift-bad: $(FINAL_DEF)
+	mkdir -p $(SCAN_BAD)
+	$(CELL_MODELS) --out $(SCAN_BUILD)/cells_delayed --flop-delay
+	sed -f $(CASES)/scan_shift_bad.sed $(SCAN_NETLIST) > $(SCAN_BAD)/netlist.v
+	test "$$(diff $(SCAN_NETLIST) $(SCAN_BAD)/netlist.v | grep -c '^>')" -eq 1
+	$(SCAN_TRACE) --netlist $(SCAN_NETLIST) --header $(SCAN_BAD)/scan_chains.svh > $(SCAN_BAD)/intact.txt
+	! $(SCAN_TRACE) --netlist $(SCAN_BAD)/netlist.v > $(SCAN_BAD)/trace.log
+	cat $(SCAN_BAD)/trace.log
+	! ( $(call scan_shift,$(SCAN_BAD)/netlist.v,$(SCAN_BAD),$(SCAN_BAD)/shift.log) )
+	cat $(SCAN_BAD)/trace.log $(SCAN_BAD)/shift.log > $(SCAN_BAD)/both.log
+	@$(call expect_failure,$(SCAN_BAD)/both.log,$(CASES)/scan_shift_bad.expected)
+
+# Four-state start of the RTL from all X. The kit's memory model ORs the
+# write data into the old word, so its copy is corrected to write the word.
+FOUR_STATE_BUILD := $(SCAN_BUILD)/four_state
+FOUR_STATE_RTL = $(RTL_FILES) $(wildcard $(PROJECT_DIR)/rtl/models/*.sv) $(FOUR_STATE_BUILD)/fakeram_256x64.v \
+  $(foreach vt,R L SL,$(FOUR_STATE_BUILD)/cells/cells_$(vt).v)
+
+# four_state SEQUENCE LOG
+four_state = $(POPPY) sim --threads $(NUM_CORES) --seed $(SIM_SEED) --timescale 1ns/1ps --top four_state_tb \
+  $(FOUR_STATE_RTL) $(PROJECT_DIR)/tests/four_state/four_state_tb.sv +sequence=$(1) > $(2) 2>&1; \
+  status=$$?; grep -vE "warning" $(2); test $$status -eq 0 && grep -q "^four-state: PASS" $(2)
+
+.PHONY: check-four-state check-four-state-bad four-state-models
+four-state-models:
+	mkdir -p $(FOUR_STATE_BUILD)
+	$(CELL_MODELS) --out $(FOUR_STATE_BUILD)/cells
+	sed 's/(wd_in) | (mem\[addr_in\])/wd_in/' $(PLATFORM_DIR)/verilog/fakeram_256x64.v > $(FOUR_STATE_BUILD)/fakeram_256x64.v
+	grep -q "mem\[addr_in\] <= wd_in;" $(FOUR_STATE_BUILD)/fakeram_256x64.v
+
+check-four-state: four-state-models
+	@$(call four_state,$(PROJECT_DIR)/tests/four_state/power_on.seq,$(FOUR_STATE_BUILD)/four_state.log)
+
+# All three resets asserted at time 0 leave the dividers unknown.
+check-four-state-bad: four-state-models
+	! ( $(call four_state,$(CASES)/four_state_bad.seq,$(FOUR_STATE_BUILD)/four_state_bad.log) )
+	@$(call expect_failure,$(FOUR_STATE_BUILD)/four_state_bad.log,$(CASES)/four_state_bad.expected)
 
 # CI flow part
 .PHONY: ci-flow
