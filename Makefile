@@ -4,6 +4,10 @@
 SIGNOFF_CONFIG := signoff/holbeach_atc.toml
 SIGNOFF_OUT := build/signoff
 
+# The ECO round repairs what the flow's own repair leaves, which is hold in
+# shift mode: the flow repairs func mode only.
+ECO_MODE_SDC := $(CURDIR)/constraints/holbeach_atc_shift.sdc
+
 include tools/flow.mk
 -include protocol/model.mk
 
@@ -22,9 +26,18 @@ function:
 # What CI runs on every landing
 ci: function ci-flow
 
-# Whole sign-off of the final layout
-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT)/holbeach_atc
+# Whole sign-off of the final layout, then the project's own checks. An own
+# check that fails counts as open only where signoff/pending lists its key.
+OWN_CHECKS := check-clock-tree check-crossing-skew check-vt check-scan-shift check-four-state \
+  check-clocks-bad check-scan-shift-bad check-four-state-bad
+
+signoff: flow-eco
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT)/holbeach_atc; status=$$?; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check; then echo "PASS  $$check"; \
+	  elif grep -q "^$$check " signoff/pending; then echo "OPEN  $$check"; \
+	  else echo "FAIL  $$check"; status=1; fi; \
+	done; exit $$status
 
 clean:
 	rm -rf build/*

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/results/asap7/holbeach_atc/base/1_2_yosys.v"
-def = "build/flow/results/asap7/holbeach_atc/base/6_final.def"
-gds = "build/flow/results/asap7/holbeach_atc/base/6_final.gds"
+def = "build/flow/results/asap7/holbeach_atc/eco/6_final.def"
+gds = "build/flow/results/asap7/holbeach_atc/eco/6_final.gds"
 
 # Modes
 [[mode]]
