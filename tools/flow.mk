@@ -126,8 +126,16 @@ SIGNOFF_SPEF_DIR := $(PROJECT_DIR)/build/signoff/$(DESIGN)/parasitics
 ECO_START ?= $(ORFS_RESULTS)/6_final.odb
 ECO_MODE_SDC ?= $(ORFS_RESULTS)/6_1_fill.sdc
 
+# The eco variant's final layout is the one signed off, and the one the
+# clock, Vt and scan checks read.
+SIGNED_RESULTS := $(ECO_RESULTS)
+SIGNED_DEF := $(SIGNED_RESULTS)/6_final.def
+SIGNED_SPEF := $(SIGNED_RESULTS)/6_final.spef
+
 .PHONY: flow-eco
-flow-eco: $(FINAL_DEF)
+flow-eco: $(SIGNED_DEF)
+
+$(SIGNED_DEF): $(FINAL_DEF) $(PROJECT_DIR)/flow/scripts/eco.tcl
 	mkdir -p $(ECO_RESULTS) $(ORFS_WORK)/logs/asap7/$(DESIGN)/eco
 	rm -f $(ECO_RESULTS)/6_1_fill.odb
 	cd $(FLOW_BUILD) && ECO_ODB=$(ECO_START) ECO_SDC=$(ECO_MODE_SDC) \
@@ -243,7 +251,7 @@ CHECK_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 DIVIDER_REGISTERS := $(shell sed -n 's/^export DIVIDER_REGISTERS = //p' $(PROJECT_DIR)/flow/config.mk)
 DIVIDER_PHASE_REGISTERS := $(shell sed -n 's/^export DIVIDER_PHASE_REGISTERS = //p' $(PROJECT_DIR)/flow/config.mk)
 SIGNOFF_SLOW_SPEF := $(if $(filter $(PROJECT_DIR)/build/flow,$(FLOW_BUILD)),$(wildcard $(SIGNOFF_SPEF_DIR)/SS.spef))
-CHECK_SPEF ?= $(if $(SIGNOFF_SLOW_SPEF),$(SIGNOFF_SLOW_SPEF),$(FINAL_SPEF))
+CHECK_SPEF ?= $(if $(SIGNOFF_SLOW_SPEF),$(SIGNOFF_SLOW_SPEF),$(SIGNED_SPEF))
 CROSSING_REPORT := $(FLOW_BUILD)/crossing_skew.txt
 CASES := $(PROJECT_DIR)/tests/cases
 
@@ -260,14 +268,14 @@ expect_failure = while read -r expected; do \
   done < $(2)
 
 .PHONY: check-clock-tree check-crossing-skew check-vt check-clocks
-check-clock-tree: $(FINAL_DEF)
-	@$(call run_clock_check,check_clock_tree.tcl,$(FINAL_DEF),$(FUNC_SDC),$(CHECK_SPEF),,$(FLOW_BUILD)/clock_tree.log)
+check-clock-tree: $(SIGNED_DEF)
+	@$(call run_clock_check,check_clock_tree.tcl,$(SIGNED_DEF),$(FUNC_SDC),$(CHECK_SPEF),,$(FLOW_BUILD)/clock_tree.log)
 
-check-crossing-skew: $(FINAL_DEF)
-	@$(call run_clock_check,check_crossing_skew.tcl,$(FINAL_DEF),$(FUNC_SDC),$(CHECK_SPEF),$(CROSSING_REPORT),$(FLOW_BUILD)/crossing_skew.log)
+check-crossing-skew: $(SIGNED_DEF)
+	@$(call run_clock_check,check_crossing_skew.tcl,$(SIGNED_DEF),$(FUNC_SDC),$(CHECK_SPEF),$(CROSSING_REPORT),$(FLOW_BUILD)/crossing_skew.log)
 
-check-vt: $(FINAL_DEF)
-	$(PYTHON) $(PROJECT_DIR)/scripts/check_vt.py --def $(FINAL_DEF)
+check-vt: $(SIGNED_DEF)
+	$(PYTHON) $(PROJECT_DIR)/scripts/check_vt.py --def $(SIGNED_DEF)
 
 check-clocks: check-clock-tree check-crossing-skew check-vt
 
@@ -297,7 +305,7 @@ check-clocks-bad: check-clock-tree-bad check-crossing-skew-bad check-vt-bad
 # polarities traced from the netlist itself, and every chain must return its
 # input delayed by exactly that length. Each run must also print its PASS line.
 SCAN_BUILD := $(PROJECT_DIR)/build/scan
-SCAN_NETLIST ?= $(ORFS_RESULTS)/6_final.v
+SCAN_NETLIST ?= $(SIGNED_RESULTS)/6_final.v
 SCAN_CHAINS := $(shell sed -n 's/^export SCAN_CHAINS = //p' $(PROJECT_DIR)/flow/config.mk)
 SCAN_TRACE := $(PYTHON) $(PROJECT_DIR)/scripts/scan_chains.py --chains $(SCAN_CHAINS)
 CELL_MODELS := $(PYTHON) $(PROJECT_DIR)/scripts/cell_models.py --models $(PLATFORM_DIR)/verilog/stdcell
@@ -309,7 +317,7 @@ scan_shift = $(POPPY) sim -nospecify --threads $(NUM_CORES) --seed $(SIM_SEED) -
   status=$$?; grep -v "warning" $(3); test $$status -eq 0 && grep -q "^scan shift: PASS" $(3)
 
 .PHONY: check-scan-shift check-scan-shift-bad
-check-scan-shift: $(FINAL_DEF)
+check-scan-shift: $(SIGNED_DEF)
 	mkdir -p $(SCAN_BUILD)
 	$(CELL_MODELS) --out $(SCAN_BUILD)/cells_delayed --flop-delay
 	$(SCAN_TRACE) --netlist $(SCAN_NETLIST) --header $(SCAN_BUILD)/scan_chains.svh
@@ -318,7 +326,7 @@ check-scan-shift: $(FINAL_DEF)
 # A copy of the netlist with one chain cut must fail the trace, and the shift
 # too when the shift expects the intact netlist's chains.
 SCAN_BAD := $(SCAN_BUILD)/bad
-check-scan-shift-bad: $(FINAL_DEF)
+check-scan-shift-bad: $(SIGNED_DEF)
 	mkdir -p $(SCAN_BAD)
 	$(CELL_MODELS) --out $(SCAN_BUILD)/cells_delayed --flop-delay
 	sed -f $(CASES)/scan_shift_bad.sed $(SCAN_NETLIST) > $(SCAN_BAD)/netlist.v
