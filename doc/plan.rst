@@ -338,6 +338,11 @@ Port 0 takes 6 core cycles. Port 1 enters S1 one cycle later, and its S4
 result, ready at edge 5, waits one more cycle for the dev edge, so it takes 8.
 The limit is 10 on either port.
 
+The RTL does a little better on port 1. Its slot is reserved in port 0's
+slot, a cycle ahead, and its response register is loaded between two dev
+edges, so an uncontended hit on either port takes 6 core cycles (the
+testbench figure ``hit_latency_cycles``, sign-off bench at ``828466e``).
+
 Why the read, compare and select stay in S2, S3 and S4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -751,6 +756,11 @@ block abuts the controller and the fabric bridge.
    * - macro share of the core
      - 21%
 
+The first synthesis gave A = 15,497 um2 at 32 entries and 16,377 um2 after
+the testbench fixes, not 9,000, so the floorplan script made the core
+259.7 x 129.6 um (run ``r10``), and the SRAM band is about a third of its
+height rather than the 42 um of 120 shown in the estimate.
+
 The floorplan script sizes the core from the synthesized cell area A as
 (A + macro area) / 0.52 at the first placement, with scan flops in and before
 the tree and repair, and snaps it to whole rows (0.27 um) and sites
@@ -913,6 +923,12 @@ The flop counts in Memories come out above two rows of this table. The
 binding needs 40 bits an entry (2,560 flops at 64 entries), and the OST state
 with the first waiter is 6,016 flops before the CAM. The table is an
 estimate, and the first synthesis replaces it.
+
+The first synthesis gave 85,226 cells at 64 entries and 72,229 at 32, and
+79,623 after the testbench fixes (runs record of the first synthesis). The
+request table is most of the difference: about 6,000 flops of per-entry
+state, three cells each with the kit's QN-only flops, and its 128-way reads.
+PASID_ENTRIES is therefore 32, the setting nearest 50,000 cells.
 
 PASID_ENTRIES moves the total by about 100 cells an entry. The first
 synthesis at the default of 64 sets it to the value within 32 to 96 that
