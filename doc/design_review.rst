@@ -7,9 +7,8 @@ through the plan as a concrete case, and the plan now carries its fix. No
 target was relaxed. Findings R12 to R17 were raised later against the
 reviewed design and were adopted the same way.
 
-A cell marked "test to be named" gives the rule that the testbench must
-check. Where a cell names a run, the figure comes from that run's record in
-``runs/``.
+A cell names the testbench run that checks the fix, with the rule that it
+checks, or the layout run whose record in ``runs/`` gives the figure.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +30,7 @@ check. Where a cell names a run, the figure comes from that run's record in
        generation is dropped as an unknown tag. A completion delayed past 128
        retirements of its own entry would still match. That case is not
        removed and rests on the host's completion latency.
-     - Test to be named. A completion delivered after its entry timed out and
+     - Run ``+test=completions`` and ``+test=protocol``. A completion delivered after its entry timed out and
        was reused, and a duplicate completion, fill nothing and are counted
        in DROP_COUNT.
    * - R2
@@ -44,7 +43,7 @@ check. Where a cell names a run, the figure comes from that run's record in
        of the power-on reset (final form in R12). The core reset also drives
        the dev and sec synchronizers, and its minimum length covers four sec
        cycles.
-     - Test to be named. A core reset alone in mid-traffic, at its minimum
+     - Run ``+test=resets`` and ``+test=reset_lengths``. A core reset alone in mid-traffic, at its minimum
        length, with assertions that no port takes a transfer and no response
        or acknowledge is given during the reset. Four-state simulation after
        the power-on reset shows no unknown control output.
@@ -56,7 +55,7 @@ check. Where a cell names a run, the figure comes from that run's record in
      - After a core reset the block clears the valid bit of all 256 sets,
        four ways in one slot, and the lookup ports stay not ready until the
        walk ends.
-     - Test to be named. Fill, core reset, bind a different PASID, look up
+     - Run ``+test=resets``. Fill, core reset, bind a different PASID, look up
        the old page, and see a miss. No lookup is taken before STATUS ready.
    * - R4
      - A binding entry is rewritten for another PASID while a request is in
@@ -66,7 +65,7 @@ check. Where a cell names a run, the figure comes from that run's record in
      - Every binding takes a fresh handle from a pool of 128. The retired
        handle's requests drop their fills and leave the CAM, and the handle
        returns only when no request is left and a sweep has cleared it.
-     - Test to be named. Rebind with a request in flight. The late completion
+     - Run ``+test=rebind``. Rebind with a request in flight. The late completion
        fills nothing, the waiters get REBOUND and the new binding gets its
        own translation.
    * - R5
@@ -79,7 +78,7 @@ check. Where a cell names a run, the figure comes from that run's record in
        retirement can still set. The write slot checks it and the live
        epoch, and the Invalidate Completion waits for every fill accepted
        before the request.
-     - Test to be named. A completion for a page followed on the next beat
+     - Run ``+test=invalidation``. A completion for a page followed on the next beat
        by an Invalidate Request covering it. A lookup of the page after the
        Invalidate Completion misses.
    * - R6
@@ -91,7 +90,7 @@ check. Where a cell names a run, the figure comes from that run's record in
      - S2 registers only the handle and TDI. S3 selects the live epoch and
        RUN state, S4 checks them again before a miss allocates, and the
        acknowledge also waits until S2 to S4 hold no lookup of the TDI.
-     - Test to be named. Purge while both ports hit and miss on the TDI in
+     - Run ``+test=purge`` and ``+test=protocol``. Purge while both ports hit and miss on the TDI in
        every cycle. Assertions that no hit follows the advance and that no
        old-epoch request is outstanding at the acknowledge.
    * - R7
@@ -102,7 +101,7 @@ check. Where a cell names a run, the figure comes from that run's record in
      - Waiters of a request discarded by an invalidation replay as fresh
        misses. Error statuses remain only for stream, sub-stream, T bit,
        integrity, completion status, epoch, timeout and rebinding.
-     - Test to be named. Invalidate an unrelated page of a PASID with many
+     - Run ``+test=invalidation``. Invalidate an unrelated page of a PASID with many
        misses outstanding. No lookup gets an error status.
    * - R8
      - Both ports saturated with 10% misses. Each waiter's replay took a slot,
@@ -116,7 +115,7 @@ check. Where a cell names a run, the figure comes from that run's record in
        entries left. A further waiter's replay is not removed, because its
        first pass gave no response and each port returns one response each
        dev cycle. The interface states that cost.
-     - Test to be named, in the testbench's sustained workload.
+     - Run ``+test=workload``, in the sustained workload.
        ``bench_lookup_rate_pct`` at least 100 with hits only, and the
        mixed-traffic rate against one lookup per core cycle less fill and
        invalidation slots.
@@ -130,7 +129,7 @@ check. Where a cell names a run, the figure comes from that run's record in
        core cycle that ends on each divided-clock rising edge. The
        neighbours align to them, and core logic reads the phase from the
        divider registers.
-     - Test to be named. The testbench checks both outputs, and the phase
+     - Run every run (dev-domain outputs change only on the neighbour clock edges built from ``dev_phase``) and ``+test=registers``. The testbench checks both outputs, and the phase
        that core logic uses, against clk_dev and clk_sec. The phase outputs
        are also timed in func mode at sign-off.
    * - R10
@@ -141,8 +140,9 @@ check. Where a cell names a run, the figure comes from that run's record in
      - S2 registers the handle and TDI. The epoch and RUN select moves into
        S3 beside the tag compare, and the TDI state is placed beside the
        PASID table.
-     - Run to be named. Placed slow-corner timing of S2 and S3 in the run
-       record of the first netlist.
+     - Runs ``r04`` and ``r09`` (runs record of the first placements): the
+       worst S2 path, the PASID search into ``s3_handle``, is -31.9 ps at
+       global placement and met after the flow's repair.
    * - R11
      - Scaled from the kit, an RVT clock tree of about 50,000 cells lands
        near 385 ps, over the 350 ps cap on clk_core, with nothing left for
@@ -150,8 +150,10 @@ check. Where a cell names a run, the figure comes from that run's record in
      - medium
      - LVT clock buffers and flops. The dividers are clocked from the root
        buffer, ahead of the core tree.
-     - Run to be named. Insertion, skew and crossing-arrival report of the
-       first clock tree.
+     - Runs ``r04`` to ``r10`` (runs record of the clock trees). LVT
+       buffers did not reach the cap: clk_core lands at 372 ps in ``r10``,
+       listed in ``signoff/pending``. The divided clocks meet theirs, and
+       the crossing-arrival difference is 35.8 ps.
    * - R12
      - Asserting all three resets together also reset and stopped the
        dividers, so clk_dev and clk_sec had no edges and the dev and sec
@@ -160,7 +162,7 @@ check. Where a cell names a run, the figure comes from that run's record in
      - The dividers get only a 4-cycle reset pulse at the start of the
        power-on reset and then run. The minimum length of the power-on reset
        counts from its start and includes the pulse.
-     - Test to be named. Power-on reset at its minimum length from a random
+     - Run ``+test=reset_lengths``. Power-on reset at its minimum length from a random
        state. Every dev and sec register is known afterwards, and the phase
        outputs are low only during the pulse.
    * - R13
@@ -172,7 +174,7 @@ check. Where a cell names a run, the figure comes from that run's record in
      - S4 checks that the handle is still bound before a miss allocates or
        joins, and answers REBOUND otherwise. The retirement sweep starts only
        when S2 to S4 hold no lookup of the handle and its requests are gone.
-     - Test to be named. Rebind while both ports miss on the old binding in
+     - Run ``+test=rebind`` and ``+test=protocol``. Rebind while both ports miss on the old binding in
        every cycle. Assertion that no OST entry and no cached entry of a
        handle exists when it returns to the pool.
    * - R14
@@ -183,7 +185,7 @@ check. Where a cell names a run, the figure comes from that run's record in
      - A core reset advances every generation. Only the power-on reset
        clears them, so the host's outstanding requests must have been
        discarded before a power-on reset, as the integration notes require.
-     - Test to be named. Request in flight, core reset, a new request
+     - Run ``+test=resets`` and ``+test=protocol``. Request in flight, core reset, a new request
        allocated to the same entry, then the old completion. It is dropped.
    * - R15
      - An Invalidate Completion was sent while a DMA engine could still use a
@@ -192,7 +194,7 @@ check. Where a cell names a run, the figure comes from that run's record in
      - Each lookup port has a drain handshake (``lkpN_inv_req``,
        ``lkpN_inv_done``) that must finish on both ports before the
        completion. A dev reset counts as done.
-     - Test to be named. With ``lkpN_inv_done`` held back on one port, no
+     - Run ``+test=invalidation`` and ``+test=resets``. With ``lkpN_inv_done`` held back on one port, no
        Invalidate Completion is sent until both ports have answered. A dev
        reset during the drain releases it.
    * - R16
@@ -204,7 +206,7 @@ check. Where a cell names a run, the figure comes from that run's record in
        ``tlp_tx``. A Translation Request is offered only with a non-posted
        credit in hand (``tlp_tx_np_credit``). The Invalidate Queue Depth of 8
        is advertised by the top level.
-     - Test to be named. No credit granted and 8 Invalidate Requests
+     - Run ``+test=invalidation``. No credit granted and 8 Invalidate Requests
        outstanding, with ``tlp_rx`` ready throughout and every Invalidate
        Completion sent. Assertion that no Translation Request is offered
        without a credit.
@@ -214,7 +216,7 @@ check. Where a cell names a run, the figure comes from that run's record in
      - high
      - The fill compares under the larger of the two sizes and clears every
        other way that overlaps the new entry.
-     - Test to be named. A 4 KiB fill, then a 2 MiB fill covering it in the
+     - Run ``+test=misses``. A 4 KiB fill, then a 2 MiB fill covering it in the
        same set, and the reverse order. Assertion that no lookup matches more
        than one way.
 
