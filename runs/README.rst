@@ -110,3 +110,13 @@ give the paths, diagnosis and fix of the runs that decided something.
      - 3 (M4 spacing at abutting SRAMs)
      - 79,623 / 16,377
      - ``r03_clock_trees.rst``, ``r04_routing.rst``
+   * - r10
+     - ``7a081c3``
+     - GDS, whole sign-off
+     - -82.0 placed; +43.3 signed (SS)
+     - -0.759 placed; 0 signed
+     - +12.1 (func FF); -42.6 (shift SS)
+     - 146
+     - 0 (router and sign-off deck)
+     - 91,372 cells in the final layout
+     - ``r04_routing.rst``
