@@ -34,6 +34,8 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFF*_ASAP7_75t_R D
 # The flow's repair also uses SLVT, so checks of its netlists read all three.
 SLOW_LIB_FILES := $(foreach vt,L R SL,$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(LIB_NLDM)/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib.gz)) \
   $(LIB_NLDM)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib) $(foreach name,$(SRAM_NAMES),$(LIB_NLDM)/$(name).lib)
+FAST_LIB_FILES := $(foreach vt,L R SL,$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(LIB_NLDM)/asap7sc7p5t_$(group)_$(vt)VT_FF_nldm_*.lib.gz)) \
+  $(LIB_NLDM)/asap7sc7p5t_SEQ_$(vt)VT_FF_nldm_220123.lib) $(foreach name,$(SRAM_NAMES),$(LIB_NLDM)/$(name).lib)
 
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
@@ -251,7 +253,7 @@ CHECK_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 DIVIDER_REGISTERS := $(shell sed -n 's/^export DIVIDER_REGISTERS = //p' $(PROJECT_DIR)/flow/config.mk)
 DIVIDER_PHASE_REGISTERS := $(shell sed -n 's/^export DIVIDER_PHASE_REGISTERS = //p' $(PROJECT_DIR)/flow/config.mk)
 SIGNOFF_SLOW_SPEF := $(if $(filter $(PROJECT_DIR)/build/flow,$(FLOW_BUILD)),$(wildcard $(SIGNOFF_SPEF_DIR)/SS.spef))
-CHECK_SPEF ?= $(if $(SIGNOFF_SLOW_SPEF),$(SIGNOFF_SLOW_SPEF),$(SIGNED_SPEF))
+CHECK_SPEF ?= $(SIGNED_SPEF)
 CROSSING_REPORT := $(FLOW_BUILD)/crossing_skew.txt
 CASES := $(PROJECT_DIR)/tests/cases
 
@@ -367,3 +369,29 @@ check-four-state-bad: four-state-models
 # CI flow part
 .PHONY: ci-flow
 ci-flow: flow-check check-floorplan check-floorplan-bad eqcheck early
+
+# Hand-off views (laypnr for the LEF and the timing models)
+# Each corner's timing model is written in a session of its own, from the func
+# constraints less set_driving_cell, which would count the port driver into
+# every arc.
+VIEWS := $(FLOW_BUILD)/views
+
+.PHONY: views
+views: $(SIGNED_DEF) check-crossing-skew
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	grep -v set_driving_cell $(FUNC_SDC) > $(VIEWS)/views.sdc
+	cd $(VIEWS) && VIEW_ODB=$(SIGNED_RESULTS)/6_final.odb VIEW_LIBS="$(SLOW_LIB_FILES)" VIEW_SDC=$(VIEWS)/views.sdc \
+	  VIEW_SPEF=$(SIGNED_SPEF) VIEW_LEF=$(VIEWS)/$(DESIGN).lef VIEW_CORNER=slow VIEW_LIB=$(VIEWS)/$(DESIGN)_slow.lib \
+	  $(LAYPNR) -exit $(PROJECT_DIR)/flow/scripts/write_views.tcl > $(VIEWS)/views_slow.log 2>&1 || { tail -20 $(VIEWS)/views_slow.log; exit 1; }
+	cd $(VIEWS) && VIEW_ODB=$(SIGNED_RESULTS)/6_final.odb VIEW_LIBS="$(FAST_LIB_FILES)" VIEW_SDC=$(VIEWS)/views.sdc \
+	  VIEW_SPEF=$(SIGNED_SPEF) VIEW_LEF= VIEW_CORNER=fast VIEW_LIB=$(VIEWS)/$(DESIGN)_fast.lib \
+	  $(LAYPNR) -exit $(PROJECT_DIR)/flow/scripts/write_views.tcl > $(VIEWS)/views_fast.log 2>&1 || { tail -20 $(VIEWS)/views_fast.log; exit 1; }
+	cp $(SIGNED_RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).gds
+	cp $(SIGNED_DEF) $(VIEWS)/$(DESIGN).def
+	cp $(SIGNED_RESULTS)/6_final.v $(VIEWS)/$(DESIGN).v
+	cp $(SIGNED_SPEF) $(VIEWS)/$(DESIGN).spef
+	cp $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS)/
+	$(PYTHON) $(PROJECT_DIR)/scripts/pin_order.py $(SIGNED_DEF) > $(VIEWS)/$(DESIGN)_pins.txt
+	grep macro_mw $(PROJECT_DIR)/signoff/$(DESIGN).limits.toml > $(VIEWS)/sram_power.txt
+	test -f $(CROSSING_REPORT) && cp $(CROSSING_REPORT) $(VIEWS)/ || echo "no crossing-skew report: run make check-crossing-skew"
+	ls $(VIEWS)
