@@ -141,7 +141,7 @@ $(SIGNED_DEF): $(FINAL_DEF) $(PROJECT_DIR)/flow/scripts/eco.tcl
 	mkdir -p $(ECO_RESULTS) $(ORFS_WORK)/logs/asap7/$(DESIGN)/eco
 	rm -f $(ECO_RESULTS)/6_1_fill.odb
 	cd $(FLOW_BUILD) && ECO_ODB=$(ECO_START) ECO_SDC=$(ECO_MODE_SDC) \
-	  ECO_SPEF_DIR=$(if $(filter $(PROJECT_DIR)/build/flow,$(FLOW_BUILD)),$(SIGNOFF_SPEF_DIR)) \
+	  ECO_SPEF_DIR= \
 	  ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_DEF=$(ECO_RESULTS)/6_1_fill.def \
 	  FAST_LIBS="$(FAST_LIB_FILES)" SLOW_LIBS="$(SLOW_LIB_FILES)" PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
 	  $(ORFS_LATE) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco.tcl \
