@@ -7,6 +7,13 @@ create_clock -name scan_clk -period 5000 [get_ports scan_clk]
 set_clock_uncertainty -setup 150 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
+# clk_core
+# In this mode clk_core clocks only the divider registers, which take it
+# ahead of the root mux. The bypass muxes leave them out of every clock tree.
+create_clock -name clk_core -period 941 [get_ports clk_core]
+set_clock_uncertainty -setup 28.23 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
@@ -51,6 +58,16 @@ set_output_delay {*}$scan_outside -max 1000 $functional_outputs
 set_output_delay {*}$scan_outside -min 0 $functional_outputs
 
 # Resets
+# Dividers against the shift clock
+# clk_core and scan_clk are unrelated here. The divider outputs reach core
+# flops only as data, which scan_en keeps from being captured, and the
+# divider reset comes from scan_clk registers. Both ways are bounded to one
+# core period with no hold check, as for an asynchronous crossing.
+set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks scan_clk]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks scan_clk]
+set_max_delay 941 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks clk_core]
+
 set reset_inputs [get_ports {rst_core_n rst_dev_n rst_sec_n}]
 # The reset inputs are asynchronous and reach only the synchronizers. Assertion
 # is bounded to one core period to keep the wires short, and hold does not

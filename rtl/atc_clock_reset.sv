@@ -71,12 +71,13 @@ module atc_clock_reset (
   assign divider_rst = power_on_active & ~pulse_done;
 
   // Dividers
-  // The divider registers take the root clock ahead of the root buffer that
-  // the layout puts behind the mux, so the divided clocks start early. In
-  // shift mode they run on scan_clk and are bypassed.
+  // The divider registers take clk_core ahead of the root mux, so that the
+  // divided clocks start about as early as the core tree's root and their
+  // own trees can land with it. In shift mode they are bypassed, so their
+  // clock does not matter there.
   atc_clock_divider u_dev_divider (
     .clk         (clk_root),
-    .divider_clk (clk_root),
+    .divider_clk (clk_core),
     .rst         (divider_rst),
     .advance     (1'b1),
     .advance_next(1'b1),
@@ -88,7 +89,7 @@ module atc_clock_reset (
 
   atc_clock_divider u_sec_divider (
     .clk         (clk_root),
-    .divider_clk (clk_root),
+    .divider_clk (clk_core),
     .rst         (divider_rst),
     .advance     (dev_edge),
     .advance_next(dev_edge_next),
