@@ -79,3 +79,10 @@ reason = "every AXI4-Lite access answers OKAY, and every TLP the block sends car
 what = "unread_input"
 names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]", "tlp_rx_data"]
 reason = "registers are word-aligned, and the receive beat's bits outside the fields of a Translation Completion or Invalidate Request are not used"
+
+# clk_core in shift mode clocks the divider registers alone
+[[timing.clock]]
+name = "clk_core"
+modes = ["shift"]
+period_ns = 0.941
+uncertainty_ns = [0.008, 0.02823]
