@@ -120,3 +120,23 @@ give the paths, diagnosis and fix of the runs that decided something.
      - 0 (router and sign-off deck)
      - 91,372 cells in the final layout
      - ``r04_routing.rst``
+   * - r11
+     - ``553f7d9``
+     - GDS and ECO, own checks
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``r05_divider_clock_in_shift.rst``
+   * - r12
+     - ``88f6674``
+     - GDS, shift ECO, whole sign-off
+     - see record
+     -
+     -
+     -
+     - 0
+     - 96,356 cells in the final layout
+     - ``r05_divider_clock_in_shift.rst``
