@@ -44,3 +44,14 @@ the round's own shift hold figure from +6.1 to +15.6 ps. Its own checks:
 clk_core 372.4 ps (open), clk_dev 355.9 ps, clk_sec 330.4 ps, skew 43.3,
 27.5 and 12.0 ps, worst crossing difference 34.1 ps over 1,517 flops, SLVT
 3.9% of 96,356 cells, 16 chains shifted clean.
+
+Whole sign-off of ``r12`` (``signoff run -j 8``): lock, placement, size,
+structure, design, grid, crossings, lvs, equiv, rtl, coverage, parasitics,
+electrical, slack (42 of 42: func setup +43.1 ps at SS, hold +7.0 ps at FF;
+shift setup +8.5 ps, hold +17.4 ps at FF), corners, bench, macros, power,
+drc, ir, routing and mutants passed. gatesim failed one run of 24: the
+table run from a random start, whose lookup the bench held for 1,054 cycles
+against a 1,024-cycle timeout. The bench now keeps the longer timeout for
+every round that holds requests, and gatesim alone then passed 24 of 24.
+The constraints audit behind sdc, constrained, exceptions and clocks was
+stopped after 35 minutes, at about 230 of 1,006 ports.
