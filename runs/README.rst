@@ -133,10 +133,10 @@ give the paths, diagnosis and fix of the runs that decided something.
    * - r12
      - ``88f6674``
      - GDS, shift ECO, whole sign-off
-     - see record
-     -
-     -
-     -
-     - 0
+     - +43.1 signed (func SS), +8.5 (shift SS)
+     - 0 signed
+     - +7.0 (func FF), +17.4 (shift FF)
+     - 146
+     - 0 (router and sign-off deck)
      - 96,356 cells in the final layout
      - ``r05_divider_clock_in_shift.rst``
