@@ -582,7 +582,9 @@ The dividers are reset only by a 4-cycle pulse at the start of the power-on
 reset (all three inputs asserted together), and then run, so that the dev and
 sec domains see clock edges while their resets are asserted. The minimum
 length of the power-on reset counts from the start, so it includes that
-pulse. ``dev_phase`` and ``sec_phase`` are low during the pulse.
+pulse. A four-state simulation that starts
+every register unknown cannot form that pulse under a constant reset, so
+there the power-on reset begins with ``rst_core_n`` alone for a few cycles. ``dev_phase`` and ``sec_phase`` are low during the pulse.
 
 A core reset clears the PASID table, the TDI state (every TDI leaves RUN with
 epoch 0), TIMEOUT, the TDI streams, the counters and every request in flight,
