@@ -367,8 +367,14 @@ check-four-state-bad: four-state-models
 	@$(call expect_failure,$(FOUR_STATE_BUILD)/four_state_bad.log,$(CASES)/four_state_bad.expected)
 
 # CI flow part
+# The four tools must be on the path; a missing one fails, never skips.
+.PHONY: tools-check
+tools-check:
+	@for tool in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+
 .PHONY: ci-flow
-ci-flow: flow-check check-floorplan check-floorplan-bad eqcheck early
+ci-flow: tools-check flow-check check-floorplan check-floorplan-bad eqcheck early
 
 # Hand-off views (laypnr for the LEF and the timing models)
 # Each corner's timing model is written in a session of its own, from the func
