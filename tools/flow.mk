@@ -370,7 +370,7 @@ check-four-state-bad: four-state-models
 # The four tools must be on the path; a missing one fails, never skips.
 .PHONY: tools-check
 tools-check:
-	@for tool in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK); do \
+	@for tool in gatesyn laypnr poppy eqcheck; do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 
 .PHONY: ci-flow
