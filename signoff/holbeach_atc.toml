@@ -1,5 +1,8 @@
 include = "signoff/holbeach_atc.limits.toml"
 design = "design.json"
+# The routed constraints audit reaches about 230 ports in 35 minutes (r12);
+# 1,006 ports need about 2.5 hours, so every time-out is five times the default.
+patience = 5
 
 [files]
 synth = "build/flow/results/asap7/holbeach_atc/base/1_2_yosys.v"
@@ -41,8 +44,10 @@ modes = ["func"]
 reason = "outside reset pins, synchronized into each domain"
 
 # Port budgets the specification gives but the locked entries leave out
+# The phase outputs are clk_core ports to the TLP neighbour (architecture,
+# clocks): 380 ps of the cycle outside, like the other abutting ports.
 [[timing.port]]
-name = "dev_phase"
+name = ["dev_phase", "sec_phase"]
 modes = ["func"]
 output_ns = [0.0, 0.380]
 
