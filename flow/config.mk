@@ -66,13 +66,16 @@ export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_L
 export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L
 
 # Clock tree
-# The tree is LVT BUFx12 under a BUFx24 root. The skew bound leaves room under
+# The tree is SLVT BUFx12 to BUFx24 under a BUFx24 root, and every cell on
+# the clock path (root mux, clock muxes, clock gates, dividers) is swapped to
+# SLVT before the tree is built, for clk_core's 350 ps insertion cap. The skew bound leaves room under
 # the specification's 80 ps for the macro clock pins, the dividers and routing.
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
-export FLOW_CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L -sink_clustering_size 30 -sink_clustering_max_diameter 45 -repair_clock_nets
+export FLOW_CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} -root_buf BUFx24_ASAP7_75t_SL -sink_clustering_size 30 -sink_clustering_max_diameter 45 -repair_clock_nets
 export CTS_MAX_SKEW = 40
-export CLOCK_ROOT_CELL = BUFx24_ASAP7_75t_L
-export CLOCK_PAD_CELL = BUFx4_ASAP7_75t_L
+export CLOCK_CELL_VT = SL
+export CLOCK_ROOT_CELL = BUFx24_ASAP7_75t_SL
+export CLOCK_PAD_CELL = BUFx4_ASAP7_75t_SL
 export CLOCK_LANDING_TOLERANCE = 30
 export CLOCK_PAD_LIMIT = 20
 export CLOCK_PAD_DELAY = 25

@@ -11,7 +11,7 @@ set dividers [divider_registers]
 # Clock generation cells
 # The divider registers and the cells from their outputs to the generated
 # clocks' source pins set the divided clocks' start-up delay. They get the
-# strongest LVT variant up to drive 4 and stand beside the root mux.
+# strongest variant up to drive 4 in the clock Vt and stand beside the root mux.
 set generated_sources {}
 foreach clock [all_clocks] {
   if {[get_property $clock is_generated]} {
@@ -35,14 +35,14 @@ foreach cell [get_fanin -to $generated_sources -flat -only_cells] {
   }
 }
 
-proc strongest_lvt {master} {
+proc strongest_clock_cell {master} {
   if {![regexp {^(\w+?)x(\d+)(f?)_ASAP7_75t_\w+$} [$master getName] -> base drive suffix]} {
     return $master
   }
   set best $master
   set best_drive 0
   foreach drive {1 2 3 4} {
-    set candidate [[ord::get_db] findMaster "${base}x${drive}${suffix}_ASAP7_75t_L"]
+    set candidate [[ord::get_db] findMaster "${base}x${drive}${suffix}_ASAP7_75t_$::env(CLOCK_CELL_VT)"]
     if {$candidate ne "NULL"} {
       set best $candidate
       set best_drive $drive
@@ -68,10 +68,22 @@ foreach iterm [$root_mux getITerms] {
   }
 }
 foreach inst $generation {
-  set master [strongest_lvt [$inst getMaster]]
+  set master [strongest_clock_cell [$inst getMaster]]
   if {$master ne [$inst getMaster]} {
     utl::report "Clock generation: [$inst getName] [[$inst getMaster] getName] -> [$master getName]"
     $inst swapMaster $master
+  }
+}
+
+# Clock gates and the root mux in the clock Vt
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[string match ICG* $name] || $inst eq $root_mux} {
+    regsub {_ASAP7_75t_\w+$} $name "_ASAP7_75t_$::env(CLOCK_CELL_VT)" flavour
+    set master [[ord::get_db] findMaster $flavour]
+    if {$master ne "NULL" && $master ne [$inst getMaster]} {
+      $inst swapMaster $master
+    }
   }
 }
 
