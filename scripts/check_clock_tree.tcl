@@ -2,7 +2,20 @@
 
 source [file join [file dirname [info script]] read_layout.tcl]
 
-set insertion_limits {clk_core 350 clk_dev 420 clk_sec 420}
+# Limits by mode
+# Shift mode has a skew limit only. Its dividers take clk_core, which clocks
+# nothing else there.
+switch $mode {
+  func {
+    set insertion_limits {clk_core 350 clk_dev 420 clk_sec 420}
+  }
+  shift {
+    set insertion_limits {scan_clk {}}
+  }
+  default {
+    error "unknown mode $mode"
+  }
+}
 set skew_limit 80
 set failures {}
 
@@ -21,23 +34,28 @@ dict for {clock limit} $insertion_limits {
       lappend tree $arrival
     }
   }
+  if {![llength $tree]} {
+    lappend failures "$clock reaches no register outside the dividers"
+    continue
+  }
   set tree [lsort -real $tree]
   set skew [expr {[lindex $tree end] - [lindex $tree 0]}]
   set mean [expr {[tcl::mathop::+ {*}$tree] / [llength $tree]}]
   puts [format "%-10s %6d %8.1f %8.1f %8.1f %8.1f" $clock [llength $tree] [lindex $tree 0] $mean $insertion $skew]
-  if {$insertion > $limit} {
+  if {$limit ne "" && $insertion > $limit} {
     lappend failures [format "%s insertion delay %.1f ps is over %d ps" $clock $insertion $limit]
   }
   if {$skew > $skew_limit} {
     lappend failures [format "%s skew %.1f ps is over %d ps" $clock $skew $skew_limit]
   }
 }
-puts "Times in ps, late arrivals at the slow corner with derates. Skew leaves out the divider registers."
+puts "Times in ps, late arrivals with derates. Skew leaves out the divider registers."
+puts "Register clock pins left out: $no_clock without a clock, $several_clocks with several."
 
 foreach failure $failures {
-  puts "FAIL: $failure"
+  puts "FAIL: $scene: $failure"
 }
 if {[llength $failures]} {
-  error "clock tree check failed"
+  error "$scene: clock tree check failed"
 }
-puts "clock tree check passed"
+puts "$scene: clock tree check passed"

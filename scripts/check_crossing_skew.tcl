@@ -1,6 +1,9 @@
 # Clock arrivals at the flops that cross between clk_core and a divided clock
 
 source [file join [file dirname [info script]] read_layout.tcl]
+if {$mode ne "func"} {
+  error "$scene: the crossings are timed in functional mode only"
+}
 
 set pairs {{clk_core clk_dev} {clk_core clk_sec}}
 set limit 80
@@ -88,7 +91,8 @@ set rows [lsort -real -decreasing -index 7 $rows]
 
 set width [tcl::mathfunc::max 13 {*}[lmap row $rows { string length [lindex $row 0] }] {*}[lmap row $rows { string length [lindex $row 4] }]]
 set channel [open $::env(CHECK_REPORT) w]
-puts $channel "Crossing skew of [file tail $::env(CHECK_DEF)] at the slow corner, functional mode"
+puts $channel "Crossing skew of [file tail $::env(CHECK_DEF)] at the $corner corner, $mode mode"
+puts $channel "Parasitics from $spef"
 puts $channel "Late clock arrivals in ps, derates included. Each crossing flop is compared with every flop of"
 puts $channel "the other clock that it launches a path to or captures a path from, and the worst is listed."
 puts $channel ""
@@ -101,15 +105,15 @@ foreach row $rows {
 }
 close $channel
 
-puts [format "%d crossing flops, worst difference %.1f ps (limit %d ps); table in %s" [llength $rows] \
+puts [format "%s: %d crossing flops, worst difference %.1f ps (limit %d ps); table in %s" $scene [llength $rows] \
   [expr {[llength $rows] ? [lindex $rows 0 7] : 0}] $limit $::env(CHECK_REPORT)]
 foreach failure [lrange $failures 0 19] {
-  puts "FAIL: $failure"
+  puts "FAIL: $scene: $failure"
 }
 if {[llength $failures] > 20} {
-  puts "FAIL: [expr {[llength $failures] - 20}] more crossings over the limit"
+  puts "FAIL: $scene: [expr {[llength $failures] - 20}] more crossings over the limit"
 }
 if {[llength $failures]} {
-  error "crossing skew check failed"
+  error "$scene: crossing skew check failed"
 }
-puts "crossing skew check passed"
+puts "$scene: crossing skew check passed"

@@ -1,4 +1,14 @@
-# Final layout at the slow corner in functional mode
+# Final layout at one corner in one mode
+
+set corner $::env(CHECK_CORNER)
+set mode $::env(CHECK_MODE)
+set scene "$corner $mode"
+
+# Without parasitics the tree would be timed on pin loads alone.
+set spef $::env(CHECK_SPEF)
+if {$spef eq "" || ![file exists $spef]} {
+  error "$scene: no parasitics for this corner (given: '$spef')"
+}
 
 foreach lib $::env(CHECK_LIBS) {
   read_liberty $lib
@@ -9,10 +19,10 @@ foreach lef $::env(CHECK_LEFS) {
 read_def $::env(CHECK_DEF)
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
-if {![file exists $::env(CHECK_SPEF)]} {
-  error "no parasitics at $::env(CHECK_SPEF)"
-}
-read_spef $::env(CHECK_SPEF)
+read_spef $spef
+
+puts "$scene: [file tail $::env(CHECK_DEF)] with [file tail $::env(CHECK_SDC)],\
+  [llength $::env(CHECK_LIBS)] libraries from [file tail [lindex $::env(CHECK_LIBS) 0]], parasitics $spef"
 
 # Divider registers are clocked from the root on purpose, ahead of the tree.
 proc is_divider {name} {
@@ -25,14 +35,36 @@ proc is_divider {name} {
 }
 
 # Clock arrival at every register and macro clock pin, by clock
+# An ideal clock would give zero everywhere and pass, so every clock must be
+# propagated and every arrival a number. Pins with no clock or with several
+# are only counted.
 proc clock_arrivals {} {
+  if {![llength [all_clocks]]} {
+    error "$::scene: no clock in [file tail $::env(CHECK_SDC)]"
+  }
+  foreach clock [all_clocks] {
+    if {![get_property $clock is_propagated]} {
+      error "$::scene: [get_name $clock] is an ideal clock"
+    }
+  }
   set arrivals [dict create]
+  set ::no_clock 0
+  set ::several_clocks 0
   foreach pin [all_registers -clock_pins] {
     set clocks [get_property $pin clocks]
-    if {[llength $clocks] != 1} {
+    if {[llength $clocks] == 0} {
+      incr ::no_clock
       continue
     }
-    dict set arrivals [get_name $clocks] [get_full_name $pin] [get_property $pin arrival_max_rise]
+    if {[llength $clocks] > 1} {
+      incr ::several_clocks
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      error "$::scene: no clock arrival at [get_full_name $pin] ($arrival)"
+    }
+    dict set arrivals [get_name $clocks] [get_full_name $pin] $arrival
   }
   return $arrivals
 }
