@@ -244,25 +244,55 @@ check-floorplan-bad:
 	done < $(PROJECT_DIR)/tests/cases/floorplan_bad.expected
 
 # Clock and Vt targets on the final layout (laypnr for the clock checks)
-# The clock checks read the final DEF at the slow corner in functional mode,
-# with sign-off's slow-corner extraction when it belongs to this build, else
-# the flow's own. Each bad case must fail on every line of its .expected file.
+# The clock checks read the final DEF once per corner and mode, each in a
+# laypnr session of its own, because generated-clock latencies mix when one
+# session holds both corners. A corner reads sign-off's extraction when it
+# belongs to this build and is no older than the layout. Only the slow corner
+# falls back on the flow's own extraction, which is a single one, so the fast
+# corner fails without sign-off's. Each bad case must fail on every line of
+# its .expected file.
 CHECK_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
 DIVIDER_REGISTERS := $(shell sed -n 's/^export DIVIDER_REGISTERS = //p' $(PROJECT_DIR)/flow/config.mk)
 DIVIDER_PHASE_REGISTERS := $(shell sed -n 's/^export DIVIDER_PHASE_REGISTERS = //p' $(PROJECT_DIR)/flow/config.mk)
-SIGNOFF_SLOW_SPEF := $(if $(filter $(PROJECT_DIR)/build/flow,$(FLOW_BUILD)),$(wildcard $(SIGNOFF_SPEF_DIR)/SS.spef))
-CHECK_SPEF ?= $(SIGNED_SPEF)
-CROSSING_REPORT := $(FLOW_BUILD)/crossing_skew.txt
+signoff_spef = $(if $(filter $(PROJECT_DIR)/build/flow,$(FLOW_BUILD)),$(shell test -f $(SIGNOFF_SPEF_DIR)/$(1).spef && \
+  ! test $(SIGNED_DEF) -nt $(SIGNOFF_SPEF_DIR)/$(1).spef && echo $(SIGNOFF_SPEF_DIR)/$(1).spef))
+SIGNOFF_SLOW_SPEF := $(call signoff_spef,SS)
+SIGNOFF_FAST_SPEF := $(call signoff_spef,FF)
+CHECK_SLOW_SPEF ?= $(if $(SIGNOFF_SLOW_SPEF),$(SIGNOFF_SLOW_SPEF),$(SIGNED_SPEF))
+CHECK_FAST_SPEF ?= $(SIGNOFF_FAST_SPEF)
+CHECK_SLOW_LIBS ?= $(SLOW_LIB_FILES)
+# The kit holds the RVT SIMPLE fast library twice, under two dates with the
+# same content. Reading both warns, so the later name is left out.
+CHECK_FAST_LIBS ?= $(filter-out %_250407.lib.gz,$(FAST_LIB_FILES))
+CROSSING_REPORT := $(FLOW_BUILD)/crossing_skew_ss.txt
+CROSSING_FAST_REPORT := $(FLOW_BUILD)/crossing_skew_ff.txt
 CASES := $(PROJECT_DIR)/tests/cases
 
-# run_clock_check SCRIPT DEF SDC SPEF REPORT LOG
-run_clock_check = CHECK_DEF=$(2) CHECK_SDC=$(3) CHECK_SPEF=$(4) CHECK_REPORT=$(5) \
-  CHECK_LIBS="$(SLOW_LIB_FILES)" CHECK_LEFS="$(CHECK_LEFS)" \
+# clock_session SCRIPT CORNER MODE DEF SDC SPEF REPORT LOG
+# A warning fails the session as well, because parasitics of another layout
+# are read with warnings only.
+clock_session = ( CHECK_CORNER=$(2) CHECK_MODE=$(3) CHECK_DEF=$(4) CHECK_SDC=$(5) CHECK_SPEF=$(6) CHECK_REPORT=$(7) \
+  CHECK_LIBS="$(if $(filter FF,$(2)),$(CHECK_FAST_LIBS),$(CHECK_SLOW_LIBS))" CHECK_LEFS="$(CHECK_LEFS)" \
   CHECK_DIVIDERS="$(DIVIDER_REGISTERS)" CHECK_DIVIDER_PHASE="$(DIVIDER_PHASE_REGISTERS)" \
-  $(LAYPNR) -threads $(NUM_CORES) -exit $(PROJECT_DIR)/scripts/$(1) > $(6) 2>&1; \
-  status=$$?; grep -vE "^(read |\[INFO|\[WARNING|generated-by)" $(6); exit $$status
+  $(LAYPNR) -threads $(NUM_CORES) -exit $(PROJECT_DIR)/scripts/$(1) > $(8) 2>&1; \
+  status=$$?; echo; grep -vE "^(read |\[INFO|generated-by)" $(8); \
+  if grep -q "^\[WARNING" $(8); then echo "FAIL: $(2) $(3): warnings in $(8)"; status=1; fi; exit $$status )
+
+# clock_tree_check DEF FUNC_SDC SHIFT_SDC SLOW_SPEF FAST_SPEF LOG_STEM
+clock_tree_check = status=0; \
+  $(call clock_session,check_clock_tree.tcl,SS,func,$(1),$(2),$(4),,$(6)_ss_func.log) || status=1; \
+  $(call clock_session,check_clock_tree.tcl,FF,func,$(1),$(2),$(5),,$(6)_ff_func.log) || status=1; \
+  $(call clock_session,check_clock_tree.tcl,SS,shift,$(1),$(3),$(4),,$(6)_ss_shift.log) || status=1; \
+  $(call clock_session,check_clock_tree.tcl,FF,shift,$(1),$(3),$(5),,$(6)_ff_shift.log) || status=1; \
+  exit $$status
+
+# crossing_check DEF SDC SLOW_SPEF FAST_SPEF SLOW_REPORT FAST_REPORT LOG_STEM
+crossing_check = status=0; \
+  $(call clock_session,check_crossing_skew.tcl,SS,func,$(1),$(2),$(3),$(5),$(7)_ss.log) || status=1; \
+  $(call clock_session,check_crossing_skew.tcl,FF,func,$(1),$(2),$(4),$(6),$(7)_ff.log) || status=1; \
+  exit $$status
 
 # expect_failure LOG EXPECTED
 expect_failure = while read -r expected; do \
@@ -271,27 +301,51 @@ expect_failure = while read -r expected; do \
 
 .PHONY: check-clock-tree check-crossing-skew check-vt check-clocks
 check-clock-tree: $(SIGNED_DEF)
-	@$(call run_clock_check,check_clock_tree.tcl,$(SIGNED_DEF),$(FUNC_SDC),$(CHECK_SPEF),,$(FLOW_BUILD)/clock_tree.log)
+	@mkdir -p $(FLOW_BUILD)
+	@$(call clock_tree_check,$(SIGNED_DEF),$(FUNC_SDC),$(SHIFT_SDC),$(CHECK_SLOW_SPEF),$(CHECK_FAST_SPEF),$(FLOW_BUILD)/clock_tree)
 
 check-crossing-skew: $(SIGNED_DEF)
-	@$(call run_clock_check,check_crossing_skew.tcl,$(SIGNED_DEF),$(FUNC_SDC),$(CHECK_SPEF),$(CROSSING_REPORT),$(FLOW_BUILD)/crossing_skew.log)
+	@mkdir -p $(FLOW_BUILD)
+	@$(call crossing_check,$(SIGNED_DEF),$(FUNC_SDC),$(CHECK_SLOW_SPEF),$(CHECK_FAST_SPEF),$(CROSSING_REPORT),$(CROSSING_FAST_REPORT),$(FLOW_BUILD)/crossing_skew)
 
 check-vt: $(SIGNED_DEF)
 	$(PYTHON) $(PROJECT_DIR)/scripts/check_vt.py --def $(SIGNED_DEF)
 
 check-clocks: check-clock-tree check-crossing-skew check-vt
 
+# Bad cases
+# clock_bad fails at the slow corner in functional mode. clock_modes_bad
+# passes there, but at the fast corner its cell-delayed branch of clk_core
+# speeds up while the wire-delayed one does not, and in shift mode clk_dev's
+# bypass input comes late, so both of those fail. A session without
+# parasitics, without its mode's clock or without any clock must fail too.
 .PHONY: check-clock-tree-bad check-crossing-skew-bad check-vt-bad check-clocks-bad
 check-clock-tree-bad:
 	mkdir -p $(FLOW_BUILD)
-	! ( $(call run_clock_check,check_clock_tree.tcl,$(CASES)/clock_bad.def,$(CASES)/clock_bad.sdc,$(CASES)/clock_bad.spef,,$(FLOW_BUILD)/clock_tree_bad.log) )
+	@! ( $(call clock_session,check_clock_tree.tcl,SS,func,$(CASES)/clock_bad.def,$(CASES)/clock_bad.sdc,$(CASES)/clock_bad.spef,,$(FLOW_BUILD)/clock_tree_bad.log) )
 	@$(call expect_failure,$(FLOW_BUILD)/clock_tree_bad.log,$(CASES)/clock_tree_bad.expected)
+	@! ( $(call clock_tree_check,$(CASES)/clock_modes_bad.def,$(CASES)/clock_modes_bad_func.sdc,$(CASES)/clock_modes_bad_shift.sdc,$(CASES)/clock_modes_bad_ss.spef,$(CASES)/clock_modes_bad_ff.spef,$(FLOW_BUILD)/clock_tree_modes_bad) ) \
+	  > $(FLOW_BUILD)/clock_tree_modes_bad.txt
+	cat $(FLOW_BUILD)/clock_tree_modes_bad.txt
+	@$(call expect_failure,$(FLOW_BUILD)/clock_tree_modes_bad.txt,$(CASES)/clock_tree_modes_bad.expected)
+	@! ( $(call clock_session,check_clock_tree.tcl,FF,func,$(CASES)/clock_modes_bad.def,$(CASES)/clock_modes_bad_func.sdc,,,$(FLOW_BUILD)/clock_tree_no_spef.log) ) \
+	  > $(FLOW_BUILD)/clock_tree_missing.txt
+	@! ( $(call clock_session,check_clock_tree.tcl,SS,shift,$(CASES)/clock_bad.def,$(CASES)/clock_bad.sdc,$(CASES)/clock_bad.spef,,$(FLOW_BUILD)/clock_tree_no_clock.log) ) \
+	  >> $(FLOW_BUILD)/clock_tree_missing.txt
+	@! ( $(call clock_session,check_clock_tree.tcl,SS,func,$(CASES)/clock_bad.def,/dev/null,$(CASES)/clock_bad.spef,,$(FLOW_BUILD)/clock_tree_no_sdc.log) ) \
+	  >> $(FLOW_BUILD)/clock_tree_missing.txt
+	cat $(FLOW_BUILD)/clock_tree_missing.txt
+	@$(call expect_failure,$(FLOW_BUILD)/clock_tree_missing.txt,$(CASES)/clock_tree_missing.expected)
 
 check-crossing-skew-bad:
 	mkdir -p $(FLOW_BUILD)
-	! ( $(call run_clock_check,check_crossing_skew.tcl,$(CASES)/clock_bad.def,$(CASES)/clock_bad.sdc,$(CASES)/clock_bad.spef,$(FLOW_BUILD)/crossing_skew_bad.txt,$(FLOW_BUILD)/crossing_skew_bad.log) )
+	@! ( $(call clock_session,check_crossing_skew.tcl,SS,func,$(CASES)/clock_bad.def,$(CASES)/clock_bad.sdc,$(CASES)/clock_bad.spef,$(FLOW_BUILD)/crossing_skew_bad.txt,$(FLOW_BUILD)/crossing_skew_bad.log) )
 	cat $(FLOW_BUILD)/crossing_skew_bad.txt
 	@$(call expect_failure,$(FLOW_BUILD)/crossing_skew_bad.log,$(CASES)/crossing_skew_bad.expected)
+	@! ( $(call crossing_check,$(CASES)/clock_modes_bad.def,$(CASES)/clock_modes_bad_func.sdc,$(CASES)/clock_modes_bad_ss.spef,$(CASES)/clock_modes_bad_ff.spef,$(FLOW_BUILD)/crossing_skew_modes_bad_ss.txt,$(FLOW_BUILD)/crossing_skew_modes_bad_ff.txt,$(FLOW_BUILD)/crossing_skew_modes_bad) ) \
+	  > $(FLOW_BUILD)/crossing_skew_modes_bad.txt
+	cat $(FLOW_BUILD)/crossing_skew_modes_bad.txt $(FLOW_BUILD)/crossing_skew_modes_bad_ff.txt
+	@$(call expect_failure,$(FLOW_BUILD)/crossing_skew_modes_bad.txt,$(CASES)/crossing_skew_modes_bad.expected)
 
 check-vt-bad:
 	mkdir -p $(FLOW_BUILD)
