@@ -66,9 +66,15 @@ foreach entry $::clock_detached {
     [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
 }
 
-# Divider registers on the root net
+# Divider registers on the port net, clock mux bypass inputs on the root net
 foreach entry $::clock_detached {
   lassign $entry inst_name pin_name net_name kind
+  if {$kind eq "bypass"} {
+    set inst [$block findInst $inst_name]
+    $inst setDoNotTouch 0
+    [$inst findITerm $pin_name] connect [$block findNet $net_name]
+    $inst setDoNotTouch 1
+  }
   if {$kind eq "divider"} {
     set inst [$block findInst $inst_name]
     [$inst findITerm $pin_name] connect [$block findNet $net_name]

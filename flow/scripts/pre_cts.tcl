@@ -152,4 +152,19 @@ foreach inst [$block getInsts] {
     $iterm disconnect
   }
 }
+
+# The bypass inputs of the dev and sec clock muxes carry the root clock in
+# shift mode. Left on the root net, the tree builder takes them for sinks and
+# hangs them two levels down, which made the sec tree the latest in shift
+# mode (82.8 ps of scan_clk skew in r12). They go back on the root net after
+# the tree is built.
+foreach iterm [[$block findNet [$root_net getName]] getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && $inst in $generation && $inst ne $root_buffer} {
+    lappend ::clock_detached [list [$inst getName] [[$iterm getMTerm] getName] [$root_net getName] bypass]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $inst setDoNotTouch 1
+  }
+}
 utl::report "Clock tree: [llength $::clock_detached] clock pins kept out of the tree"
