@@ -11,7 +11,7 @@ ECO_MODE_SDC := $(CURDIR)/constraints/holbeach_atc_shift.sdc
 include tools/flow.mk
 -include protocol/model.mk
 
-.PHONY: all ci bench function early-signoff signoff clean
+.PHONY: all ci bench function early-signoff signoff picture clean
 
 all: flow-check
 
@@ -38,6 +38,18 @@ signoff: flow-eco
 	  elif grep -q "^$$check " signoff/pending; then echo "OPEN  $$check"; \
 	  else echo "FAIL  $$check"; status=1; fi; \
 	done; exit $$status
+
+# README layout picture from the signed-off layout
+PICTURE_DEF ?= $(SIGNED_DEF)
+PICTURE_PNG ?= runs/layout.png
+PICTURE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+KLAYOUT ?= klayout
+
+picture: $(PICTURE_DEF)
+	PICTURE_DEF=$(PICTURE_DEF) PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_PNG=$(PICTURE_PNG) \
+	  $(KLAYOUT) -zz -r scripts/layout_picture.py
 
 clean:
 	rm -rf build/*
