@@ -15,10 +15,11 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
-# Each M5 strap stacks vias down to the M2 rail of every row. Unaligned, the
-# stacks' M3 and M4 pads took two tracks each, and the horizontal layers
-# overflowed along every strap in the request table's logic (runs record of
-# global-route overflow). On the tracks and at minimum width they take one.
+# Each M5 strap stacks vias down to the M2 rail of every row. Off the tracks
+# and at full width, the stacks' M3 and M4 pads blocked more tracks than they
+# need, and the horizontal layers overflowed along the straps in the request
+# table's logic (runs record of global-route overflow). The pads sit on the
+# tracks at minimum width.
 add_pdn_connect -grid core -layers {M2 M5} -ongrid {M3 M4} -min_width_layers {M3 M4}
 add_pdn_connect -grid core -layers {M5 M6}
 # The default via array between M6 and M7 breaks the kit's V6 spacing.
