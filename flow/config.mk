@@ -68,8 +68,11 @@ export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L
 # Clock tree
 # The tree is SLVT BUFx12 to BUFx24 under a BUFx24 root, and every cell on
 # the clock path (root mux, clock muxes, clock gates, dividers) is swapped to
-# SLVT before the tree is built, for clk_core's 350 ps insertion cap. The skew bound leaves room under
-# the specification's 80 ps for the macro clock pins, the dividers and routing.
+# SLVT before the tree is built, for clk_core's 350 ps insertion cap. The
+# skew bound leaves room under the specification's 80 ps for the macro clock
+# pins, the dividers and routing. The trees are not balanced against each
+# other, because the tree builder would not count the divider ahead of the
+# dev and sec trees; the landing step in the post-tree hook levels them.
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
 export FLOW_CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} -root_buf BUFx24_ASAP7_75t_SL -sink_clustering_size 30 -sink_clustering_max_diameter 45 -repair_clock_nets -no_tree_balance
 export CTS_MAX_SKEW = 40
