@@ -56,7 +56,10 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Placement
-export PLACE_DENSITY = 0.55
+# The movable cells fill about 44% of the free core area. At a target of 0.55
+# the placer packed the request table's logic, and global route overflowed
+# there along the grid's M5 straps (runs record of global-route overflow).
+export PLACE_DENSITY = 0.47
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
