@@ -1,11 +1,14 @@
 Runs
 ====
 
-Each row is one run of the flow on the committed scripts, at four or eight
-threads. Timing is at the slow corner, func mode. WNS and TNS are read after
-placement (``3_5_place_dp``) unless the stage says otherwise. Overflow is the
-number of global-route edges over capacity. The records beside this file
-give the paths, diagnosis and fix of the runs that decided something.
+Each row is one run of the flow, at four or eight threads, on the committed
+scripts unless the commit column says otherwise. Timing is at the slow
+corner, func mode. Up to r12, WNS and TNS are read after placement
+(``3_5_place_dp``) unless the stage says otherwise; from r13 on, WNS is
+clk_core's worst setup slack on the base final layout with the flow's
+extraction. Overflow is the number of global-route edges over capacity. The
+records beside this file give the paths, diagnosis and fix of the runs that
+decided something.
 
 .. list-table::
    :header-rows: 1
@@ -140,3 +143,63 @@ give the paths, diagnosis and fix of the runs that decided something.
      - 0 (router and sign-off deck)
      - 96,356 cells in the final layout
      - ``r05_divider_clock_in_shift.rst``
+   * - r13
+     - ``613450c``
+     - clean checkout, GDS, shift ECO, whole sign-off
+     - +28.0 (func SS, base layout, flow extraction)
+     -
+     -
+     - 141
+     - 0 (router and sign-off deck)
+     -
+     - ``r13_whole_signoff_613450c.rst``
+   * - r14
+     - ``2db48b4``
+     - base final layout from ``r13``'s placement
+     - +39.9
+     -
+     -
+     - 160
+     - 0
+     -
+     - ``r14_clock_path_slvt.rst``
+   * - r15
+     - ``613450c`` with two tree changes
+     - base final layout from ``r13``'s placement
+     - +27.3
+     -
+     -
+     - 112
+     - 0
+     -
+     - ``r15_clock_root_stages.rst``
+   * - r16
+     - ``613450c`` with wide trunks
+     - base final layout from ``r13``'s placement
+     - +39.0
+     -
+     -
+     - 164
+     - 0
+     -
+     - ``r16_clock_trunks.rst``
+   * - r17
+     - ``b4930bb``
+     - base final layout from ``r13``'s placement
+     - +20.6
+     -
+     -
+     - 116
+     - 0
+     -
+     - ``r17_bypass_in_shift.rst``
+   * - r18a to r18h
+     - ``b4930bb`` to ``b69cf81`` and grid trials
+     - base final layout from the floorplan
+     - +30.2 (``r18g``)
+     -
+     -
+     - 141 down to 1 (``r18g``)
+     - 0 (``r18g``)
+     -
+     - ``r18_global_route_overflow.rst``
