@@ -174,8 +174,12 @@ request for the same handle and page is already in flight and held in the
 16-entry in-flight page table, in which case the lookup waits on that
 request. With all 16 places of that table taken, a miss sends a request of its own,
 unless a request sent while the table was full has the same handle and the
-same page bits [15:12]. Such a miss sends nothing, and its lookup replays as
-a fresh miss once that request has resolved. So one page of one handle never
+same page bits [15:12]. Such a miss sends nothing, and its lookup is
+deferred: it replays through the pipeline on every pass of the replay queue
+and is answered by the first pass after that request has resolved, as a hit
+or as a fresh miss. Each pass that misses counts in MISS_COUNT, so
+MISS_COUNT counts misses, not lookups, while a lookup is deferred. So one
+page of one handle never
 has two requests in flight. Either way the lookup is answered once the
 request resolves: the first waiter from the completion itself, and every
 further waiter by replaying through the pipeline in its own port's slot.
@@ -520,7 +524,7 @@ ignore writes. Byte strobes are honoured only as all or nothing: a write with
    * - 0x104
      - MISS_COUNT
      - RO
-     - lookups that missed
+     - misses, a deferred lookup counting once for each pass that missed
    * - 0x108
      - DROP_COUNT
      - RO

@@ -194,6 +194,9 @@ Other checks
    * - after a binding write, ``BIND_HANDLE`` holds no handle of another valid
        binding, and a binding read of the entry returns that handle
      - AXI4-Lite registers
+   * - STATUS bit 2 (handle pool empty) reads 0 until 128 binding writes with
+       valid set have been made since the power-on reset
+     - AXI4-Lite registers
    * - a held ``tlp_tx`` beat and a held ``axil_bvalid`` or ``axil_rvalid``
        stay unchanged until taken
      - Translation Request and Completion; AXI4-Lite registers
@@ -276,7 +279,10 @@ review*.
        translation); rewriting while both ports hit and miss on it every
        cycle, then rebinding another entry until the retired handle comes
        back and looking up the old page under the new PASID; a binding moved
-       to another TDI
+       to another TDI; after a second power-on, handles walked up the pool
+       while both ports hit, one binding keeping handle 121 while another
+       takes and retires the handles above it, and both looked up after the
+       sweep has freed them
      - AXI4-Lite registers; Requests that meet
      - R4, R13
    * - ``+test=registers``
@@ -575,28 +581,36 @@ the reset ends is not found. The netlist is not run in four states.
 Surviving mutants
 -----------------
 
-The sign-off mutant run of this bench catches 26 of 30 mutants over all
-modules and 14 of 20 in control logic. These survive:
+The sign-off mutant run of this bench, in the whole sign-off of ``r13``
+(``613450c``), caught 26 of 30 mutants over all modules and 14 of 20 in
+control logic. Two of the survivors, the binding command capture
+(``!cfg_ack`` stuck at 1, which runs a binding write twice and takes two
+handles) and the PASID table's state read with address bit 2 inverted (which
+frees handle 121 while handle 125 is swept), are caught since by the
+pool-empty check and the last sequence of ``+test=rebind``. Each was run by
+hand on a mutated copy of the RTL, with the RTL's assertions off as in the
+mutant run, and failed in both simulators; the original passed. The sequence
+for the second reaches handle 121 through the lowest-free allocation order,
+which the interface does not fix. With another order it only prints the
+handles it reached.
+
+These survive, for the reasons given:
 
 .. list-table::
    :header-rows: 1
 
    * - place
      - why it survives
-   * - handle state read of the PASID table (one handle frees with another's
-       sweep state)
-     - needs a handle bound while a higher one is swept, then reissued while
-       still bound, which takes over 200 binding commands with both ports
-       saturated; not written yet
    * - sec divider ``rising`` inverted
      - moves every security acknowledge by one sec cycle, and the interface
        gives no acknowledge latency
    * - OST entry owner port held during a core reset
      - no entry is in flight after a core reset, so the value is never read
-   * - OST entry outcome kept at allocation
-     - shows only when a deferred miss takes that one entry while its last
-       outcome was an error; the rounds over untracked requests put deferred
-       misses on entries left by filled requests
+   * - OST entry outcome at allocation
+     - the mutation only lets the timeout branch write the entry's outcome
+       in the cycle it is allocated. That branch needs the entry in flight,
+       and an entry is allocated only while free or lagging (the RTL asserts
+       it), so the outcome written at allocation is never replaced
    * - TDI drain count advanced by one
      - lengthens the purge drain by a cycle, which the interface allows
    * - ``tr_live`` in the request pointer
@@ -605,12 +619,18 @@ modules and 14 of 20 in control logic. These survive:
    * - timeout age limit
      - an entry times out at age 1, so the age never reaches 2 while the entry
        is in flight
-   * - binding command capture (``cfg_ack``)
-     - not analysed
    * - third-recent join
-     - not analysed; the join falls back to the in-flight page table
+     - a request that a miss allocated is already in the in-flight page table
+       when a later lookup reaches S3, so the join matters only for an
+       untracked or deferred miss. Without it the later lookup is deferred
+       and replays as a fresh miss, which is what the interface gives for a
+       second miss on an untracked page, so responses and Translation
+       Requests are unchanged
    * - port 1 push
-     - not analysed
+     - port 1's register also loads from the pins in a cycle that takes no
+       request, but its valid bit falls in that cycle. The core reads the
+       register only in a slot reserved while it was valid, so the loaded
+       value is never used
 
 Not tested
 ----------
@@ -622,8 +642,8 @@ Not tested
 - A completion delayed past 128 retirements of its own OST entry, which the
   design does not exclude (finding R1).
 - The handle pool running empty (STATUS bit 2), which needs more binding
-  commands than a run can afford; the bench only checks that the bit reads 0
-  after reset.
+  commands than a run can afford. The bench checks that the bit reads 0 after
+  reset and stays 0 before 128 binding writes.
 - Writes to BIND_CMD while a command is busy: the bench cannot make a
   command last long enough to be sure that a second write lands inside it.
 - Completions with S set whose page is larger than 1 GiB are tested at
