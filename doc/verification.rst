@@ -583,16 +583,20 @@ Surviving mutants
 
 The sign-off mutant run of this bench, in the whole sign-off of ``r13``
 (``613450c``), caught 26 of 30 mutants over all modules and 14 of 20 in
-control logic. Two of the survivors, the binding command capture
-(``!cfg_ack`` stuck at 1, which runs a binding write twice and takes two
-handles) and the PASID table's state read with address bit 2 inverted (which
-frees handle 121 while handle 125 is swept), are caught since by the
-pool-empty check and the last sequence of ``+test=rebind``. Each was run by
-hand on a mutated copy of the RTL, with the RTL's assertions off as in the
-mutant run, and failed in both simulators; the original passed. The sequence
-for the second reaches handle 121 through the lowest-free allocation order,
-which the interface does not fix. With another order it only prints the
-handles it reached.
+control logic. The binding command capture (``!cfg_ack`` stuck at 1, which
+runs a binding write twice and takes two handles) is caught since by the
+pool-empty check: it was run by hand on a mutated copy of the RTL, with the
+RTL's assertions off as in the mutant run, and failed in both simulators,
+and the sign-off's mutant run of the new bench no longer lists it.
+
+For the PASID table's state read (bit 2 of a constant index inverted), the
+last sequence of ``+test=rebind`` keeps handle 121 bound while handle 125 is
+swept. A copy of the RTL with that read mutated by hand fails it in both
+simulators, but the sign-off's mutant still survives the new bench. Its note
+does not say which handle's read it mutates, so the sequence most likely
+covers another one. The sequence also reaches handle 121 through the
+lowest-free allocation order, which the interface does not fix; with
+another order it only prints the handles it reached.
 
 These survive, for the reasons given:
 
@@ -601,6 +605,9 @@ These survive, for the reasons given:
 
    * - place
      - why it survives
+   * - PASID table state read, bit 2 of a constant index inverted
+     - see above: the handle read is not known, and the one tried by hand is
+       caught
    * - sec divider ``rising`` inverted
      - moves every security acknowledge by one sec cycle, and the interface
        gives no acknowledge latency
