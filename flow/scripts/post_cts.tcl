@@ -78,8 +78,31 @@ foreach entry $::clock_detached {
   if {$kind eq "divider"} {
     set inst [$block findInst $inst_name]
     [$inst findITerm $pin_name] connect [$block findNet $net_name]
-    set_dont_touch [sta::db_to_sta_inst $inst]
   }
+}
+
+# The divider registers get a clock buffer of their own beside the root mux.
+# Hung on the port net with nothing between, they are registers that the
+# clock drives with no tree, which the sign-off's clocks check fails (r19).
+set divider_clock_pins {}
+set dividers {}
+foreach entry $::clock_detached {
+  lassign $entry inst_name pin_name net_name kind
+  if {$kind eq "divider"} {
+    set inst [$block findInst $inst_name]
+    lappend dividers $inst
+    lappend divider_clock_pins [sta::db_to_sta_pin [$inst findITerm $pin_name]]
+  }
+}
+insert_buffer -buffer_cell $::env(CLOCK_PAD_CELL) -buffer_name clock_divider_buffer -net_name clock_divider \
+  -load_pins $divider_clock_pins
+set divider_buffer [sta::sta_to_db_inst [get_cells clock_divider_buffer*]]
+lassign [[$block findInst $::clock_root_mux] getLocation] root_x root_y
+$divider_buffer setLocation $root_x $root_y
+$divider_buffer setPlacementStatus PLACED
+set_dont_touch [sta::db_to_sta_inst $divider_buffer]
+foreach inst $dividers {
+  set_dont_touch [sta::db_to_sta_inst $inst]
 }
 
 # Propagated clocks and port budgets from the tree
