@@ -203,3 +203,13 @@ decided something.
      - 0 (``r18g``)
      -
      - ``r18_global_route_overflow.rst``
+   * - r19
+     - ``b69cf81``
+     - clean checkout, GDS, shift ECO, whole sign-off (8,070 s)
+     - +42.2 func SS, +5.1 shift SS (sign-off)
+     - 0
+     - +12.4 (func FF)
+     - 1
+     - 0 (router and sign-off deck)
+     - 78,977 cells, buffers and ties aside
+     - ``r19_whole_signoff_b69cf81.rst``
