@@ -48,6 +48,44 @@ power-on reset or follow the phase all the time, and both give the same
 edges. In shift mode the dividers are bypassed and the phase outputs carry no
 meaning.
 
+Clock arrival at the boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The controller balances its own registers for a clk_core insertion of 350 ps
+at the block's pin. The block's clock path is SLVT from the pin to the
+registers: the root mux beside the west pin, the tree's root buffer and six
+levels of BUFx12 to BUFx24. The divider registers take clk_core ahead of the
+root mux, through a buffer of their own, so that clk_dev and clk_sec land
+with clk_core. Measured with sign-off's extraction on the final layout of
+run ``r19`` (latest arrival, late derates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - clk_core insertion (limit 350 ps)
+     - 332.7 ps
+     - 228.2 ps
+   * - clk_dev, clk_sec insertion (limit 420 ps)
+     - 301.9 ps, 284.8 ps
+     - 199.4 ps, 186.6 ps
+   * - skew of clk_core, clk_dev, clk_sec (limit 80 ps)
+     - 29.1, 14.1, 12.6 ps
+     - 22.0, 10.7, 9.6 ps
+   * - worst arrival difference at the 1,517 crossing flops (limit 80 ps)
+     - 36.0 ps
+     - 34.4 ps
+   * - scan_clk skew in shift mode (limit 80 ps)
+     - 53.4 ps
+     - 43.8 ps
+
+The divider buffer came after ``r19`` (``6d13073``). On the base layout
+with the flow's extraction it moved clk_core's latest arrival to 326.0 ps and
+clk_dev's to 320.0 ps, and raised scan_clk's skew to 72.8 ps
+(``runs/r19_whole_signoff_b69cf81.rst``).
+
 Pins
 ----
 
@@ -156,6 +194,21 @@ A core reset clears the block's count of non-posted credits. Credits that the
 controller granted and that the block had not used are lost to it, so the
 controller must grant them again after the reset.
 
+Scan
+----
+
+``scan_mode`` selects scan_clk at the root mux and bypasses both dividers,
+so every register shifts on scan_clk. ``scan_en`` loads the chains, and the
+clock gates are held open while it is high. ``scan_in[15:0]`` and
+``scan_out[15:0]`` carry 16 chains stitched by location, with a lockup latch
+where a chain crosses from one clock domain to another. In run ``r19`` the
+chains held 860 flops (chains 0 to 2) and 859 (chains 3 to 15), 13,747 in
+all, and chains 3 to 15 return their input inverted, because the kit's scan
+flop has only an inverted output. The scan shift check moved a pattern
+through all 16 chains of the final netlist. Shift mode is timed against
+scan_clk at 5,000 ps with 1,000 ps outside every port; no capture patterns
+exist yet.
+
 ATS settings
 ------------
 
@@ -191,35 +244,90 @@ taken at 1.5 mW and each register file (fakeregfile_128x64 and
 fakeregfile_64x64) at 1.0 mW, 14 mW in all. These figures are estimates,
 since the SRAM views are typical only.
 
+The M7 straps are 0.544 um wide at a 10.8 um pitch, 24 for VDD and 24 for
+VSS. Fed over those pin shapes, sign-off's static analysis of run ``r19``
+gave 1.06% on VDD and 0.99% on VSS, worst at the replay register file. Its
+power check counts each memory at its own Liberty figure (about 3.0 mW for
+each 256x64 SRAM and 5.9 mW for each register file, typical corner, on the
+testbench's workload) plus the planning figure above, and gave 75.5 mW for
+the block. The views' ``sram_power.txt`` lists both figures for every
+instance; all of them are estimates on typical-only views.
+
 Hand-off
 --------
 
-The Makefile builds every view from a clean checkout, and the README names
-its targets.
+``make signoff`` and then ``make views`` build every view from a clean
+checkout into ``build/flow/views``; none is committed. The views are taken
+from the eco variant's database, which is the layout that is signed off.
+Each was built and read back once, from the final layout of run ``r19``
+(``b69cf81``), with ``make views`` and ``make views-readback``; the
+read-back scripts also fail on their planted bad views
+(``make views-readback-bad``).
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - contents
+     - read back
    * - GDS
-     - the block's layout merged with the macros
+     - the block merged with the cells; the SRAM and register-file cells
+       are empty abstracts in this kit
+     - top cell and the 261.900 x 132.030 um outline; the 10 memory cells
+       present and empty
    * - LEF
-     - abstract with the outline, pins, routing obstructions on M1 to M7 and
-       the M7 supply pins
+     - abstract with the outline, pins, obstructions on M1 to M7 and the
+       M7 supply pins
+     - size equal to the die; all 1,005 signal pins on the DEF's layer and
+       place; the 846 north pins in the frozen order, every bus ascending;
+       the 159 west pins on M4 and M6; VDD and VSS with 24 M7 shapes each
    * - Liberty
-     - timing model of the block for func mode at the sign-off corners
+     - timing models of func and shift mode at SS and FF, each written in a
+       session of its own from its corner's extraction and the SDC less
+       ``set_driving_cell``
+     - placed as one instance of a small top with the LEF: func SS setup
+       +620.1 ps and hold +73.5 ps, shift SS setup +4,555.2 ps, with no
+       outside delay; 835 of the 1,003 data ports timed, the rest being
+       unread inputs, ``scan_en``, ``scan_mode`` and constant outputs
    * - netlist
-     - final Verilog netlist with the scan chains
+     - the final Verilog netlist with the scan chains
+     - read with the SPEF and both SDCs below
    * - SPEF
-     - extracted parasitics of the routed block
+     - one for each extraction corner (SS, TT, FF); the kit has one set of
+       RC rules, so the three are equal
+     - every net with a load annotated (230 drivers that load nothing are
+       not)
    * - SDC
-     - constraints for func and for shift mode
+     - func and shift mode as signed off, with a table of the port budgets
+       and exceptions in ``README.txt``
+     - no object left unmatched and no warning on the netlist
    * - pin order
-     - every pin's edge, layer and position, north and west
+     - every port with side, order, position, layer, bus and bit, each bus's
+       span and bit order, and the supply straps
+     - generated from the final DEF
    * - SRAM power figures
-     - the macro power used for IR analysis, as given above
+     - the specification's figures beside the power check's own, per
+       instance, as estimates
+     - generated from the sign-off report
    * - crossing-skew report
-     - insertion and skew of clk_core, clk_dev and clk_sec, and the arrival
-       difference at every clk_core/clk_dev and clk_core/clk_sec crossing
-       flop, from the routed block
+     - every clk_core/clk_dev and clk_core/clk_sec crossing flop with both
+       arrivals and their difference, at SS and at FF
+     - from the crossing check
+
+Three points need the top level. Every arc of the func-mode models refers to
+clk_core, so the top must apply the 2:1 and 4:1 relation of the clk_dev and
+clk_sec ports itself. The model writer leaves out exceptions that end at a
+pin, so the shift-mode models lack the bounded paths between clk_core and
+scan_clk and can be tighter than the block. Both SDC files source the
+sign-off helper for ``at_mean_arrival``; a top without it needs its own
+version of that procedure.
+
+Open items
+----------
+
+The block is not signed off. Its last whole sign-off, run ``r19``, failed the
+clocks check on the two divider registers, which had no clock buffer
+between them and the port; ``6d13073`` adds one, and a whole run has yet to
+show the item pass. Global route ends with one edge over capacity by one
+track, and detailed routing is clean. The README lists every open item with
+its run.
