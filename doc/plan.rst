@@ -146,8 +146,12 @@ tree run.
 
 A divider clocked from a core leaf would start near 350 ps plus its own
 clock-to-output and mux delay, which is already at the edge of the 80 ps
-window before any tree is built. Clock buffers and flops use LVT cells,
-because an RVT tree of this size is expected near 385 ps, over the cap.
+window before any tree is built. Flops use LVT cells. The clock path, from
+the root mux to the leaf buffers and the clock gates, uses SLVT cells: an
+LVT tree of this size measured 372 ps in the first whole sign-off, over the
+cap, and the SLVT tree about 60 ps less (runs records of the clk_core
+insertion attempts). The dividers are now clocked from the port, ahead of
+the root mux, through a buffer of their own.
 
 Clock tree targets
 ~~~~~~~~~~~~~~~~~~
@@ -862,7 +866,10 @@ The grid uses M1 rails, M2 followpins, M5 vertical and M6 horizontal straps,
 and M7 vertical straps that carry the block's supply pins for the chip's M8
 grid. The SRAMs get M5 straps over their M4 supply pins. The strap widths and
 pitches are set in the grid script and recorded with the run that checks
-them.
+them. The vias from the M5 straps down to the M2 rails of every row keep
+their M3 and M4 pads on the routing tracks at minimum width, because wider
+pads off the tracks overflowed the horizontal layers along every strap in
+the request table's logic.
 
 Static IR drop is judged at the typical corner from feed points where the
 chip's M8 straps cross our M7 straps, and must stay within 3% of the supply on
