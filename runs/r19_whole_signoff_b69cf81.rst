@@ -97,3 +97,14 @@ skew 72.8 ps in shift mode, clk_core setup +30.8 ps, one overflow edge. The
 scan_clk skew rose from 53.4 ps because the landing step now puts one pad in
 front of the sec tree instead of two, and those pads also delay the sec
 tree in shift mode. It stays under 80 ps, with less margin.
+
+The record
+----------
+
+``runs/signoff.csv`` was then written by ``signoff run --record`` on this
+run's layout, from a checkout of ``5c54501`` (the bench that catches the
+binding-capture mutant), with every check but the four that wait for the
+constraints audit, which record no figure. It took 1,818 s, and all 23 of
+its checks passed, the mutants among them (26 of 30 over all modules, 15 of
+20 in control logic), so the mutant error of the whole run did not come
+back.
