@@ -213,3 +213,13 @@ decided something.
      - 0 (router and sign-off deck)
      - 78,977 cells, buffers and ties aside
      - ``r19_whole_signoff_b69cf81.rst``
+   * - r20
+     - ``5565847``
+     - clean checkout, GDS, shift ECO, whole sign-off (9,797 s), views
+     - +43.2 func SS, +13.5 shift SS (sign-off)
+     - 0
+     - +15.3 (func FF)
+     - 1
+     - 0 (router and sign-off deck)
+     - 78,977 cells, buffers and ties aside
+     - ``r20_whole_signoff_5565847.rst``
