@@ -57,7 +57,7 @@ registers: the root mux beside the west pin, the tree's root buffer and six
 levels of BUFx12 to BUFx24. The divider registers take clk_core ahead of the
 root mux, through a buffer of their own, so that clk_dev and clk_sec land
 with clk_core. Measured with sign-off's extraction on the final layout of
-run ``r19`` (latest arrival, late derates):
+run ``r20`` (latest arrival, late derates):
 
 .. list-table::
    :header-rows: 1
@@ -66,25 +66,23 @@ run ``r19`` (latest arrival, late derates):
      - SS
      - FF
    * - clk_core insertion (limit 350 ps)
-     - 332.7 ps
-     - 228.2 ps
+     - 328.4 ps
+     - 225.8 ps
    * - clk_dev, clk_sec insertion (limit 420 ps)
-     - 301.9 ps, 284.8 ps
-     - 199.4 ps, 186.6 ps
+     - 324.2 ps, 283.0 ps
+     - 214.3 ps, 185.3 ps
    * - skew of clk_core, clk_dev, clk_sec (limit 80 ps)
-     - 29.1, 14.1, 12.6 ps
-     - 22.0, 10.7, 9.6 ps
+     - 27.5, 15.0, 10.9 ps
+     - 22.5, 11.4, 8.3 ps
    * - worst arrival difference at the 1,517 crossing flops (limit 80 ps)
-     - 36.0 ps
-     - 34.4 ps
+     - 33.6 ps
+     - 31.7 ps
    * - scan_clk skew in shift mode (limit 80 ps)
-     - 53.4 ps
-     - 43.8 ps
+     - 73.3 ps
+     - 56.7 ps
 
-The divider buffer came after ``r19`` (``6d13073``). On the base layout
-with the flow's extraction it moved clk_core's latest arrival to 326.0 ps and
-clk_dev's to 320.0 ps, and raised scan_clk's skew to 72.8 ps
-(``runs/r19_whole_signoff_b69cf81.rst``).
+The sign-off's own clock checks agree: port skew at most 39.8 ps and clock
+slew at most 42.3 ps at every corner, and no register without a tree.
 
 Pins
 ----
@@ -201,7 +199,7 @@ Scan
 so every register shifts on scan_clk. ``scan_en`` loads the chains, and the
 clock gates are held open while it is high. ``scan_in[15:0]`` and
 ``scan_out[15:0]`` carry 16 chains stitched by location, with a lockup latch
-where a chain crosses from one clock domain to another. In run ``r19`` the
+where a chain crosses from one clock domain to another. In run ``r20`` the
 chains held 860 flops (chains 0 to 2) and 859 (chains 3 to 15), 13,747 in
 all, and chains 3 to 15 return their input inverted, because the kit's scan
 flop has only an inverted output. The scan shift check moved a pattern
@@ -245,12 +243,12 @@ fakeregfile_64x64) at 1.0 mW, 14 mW in all. These figures are estimates,
 since the SRAM views are typical only.
 
 The M7 straps are 0.544 um wide at a 10.8 um pitch, 24 for VDD and 24 for
-VSS. Fed over those pin shapes, sign-off's static analysis of run ``r19``
+VSS. Fed over those pin shapes, sign-off's static analysis of run ``r20``
 gave 1.06% on VDD and 0.99% on VSS, worst at the replay register file. Its
 power check counts each memory at its own Liberty figure (about 3.0 mW for
 each 256x64 SRAM and 5.9 mW for each register file, typical corner, on the
 testbench's workload) plus the planning figure above, and gave 75.5 mW for
-the block. The views' ``sram_power.txt`` lists both figures for every
+the block (75.4 mW in ``r20``). The views' ``sram_power.txt`` lists both figures for every
 instance; all of them are estimates on typical-only views.
 
 Hand-off
@@ -259,8 +257,9 @@ Hand-off
 ``make signoff`` and then ``make views`` build every view from a clean
 checkout into ``build/flow/views``; none is committed. The views are taken
 from the eco variant's database, which is the layout that is signed off.
-Each was built and read back once, from the final layout of run ``r19``
-(``b69cf81``), with ``make views`` and ``make views-readback``; the
+Each was built and read back from the final layout of run ``r19``
+(``b69cf81``), with ``make views`` and ``make views-readback``, and again
+in the checkout of run ``r20`` (``5565847``), where both passed; the
 read-back scripts also fail on their planted bad views
 (``make views-readback-bad``).
 
@@ -325,9 +324,9 @@ version of that procedure.
 Open items
 ----------
 
-The block is not signed off. Its last whole sign-off, run ``r19``, failed the
-clocks check on the two divider registers, which had no clock buffer
-between them and the port; ``6d13073`` adds one, and a whole run has yet to
-show the item pass. Global route ends with one edge over capacity by one
-track, and detailed routing is clean. The README lists every open item with
-its run.
+The block is not signed off. Its last whole sign-off, run ``r20``, met
+every design limit; it failed on the record file, which lacks the
+constraints audit's four figures, and on the mutant check's own build of the
+RTL, which differed between runs (the check alone passes). Global route ends
+with one edge over capacity by one track, and detailed routing is clean. The
+README lists every open item with its run, and release 1.0 is not cut.
