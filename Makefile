@@ -3,6 +3,9 @@
 
 SIGNOFF_CONFIG := signoff/holbeach_atc.toml
 SIGNOFF_OUT := build/signoff
+# Extra arguments for the whole sign-off: --record renews runs/signoff.csv,
+# --release applies the release bars.
+SIGNOFF_FLAGS ?=
 
 # The ECO round repairs what the flow's own repair leaves, which is hold in
 # shift mode: the flow repairs func mode only.
@@ -32,7 +35,7 @@ OWN_CHECKS := check-clock-tree check-crossing-skew check-vt check-scan-shift che
   check-clocks-bad check-scan-shift-bad check-four-state-bad
 
 signoff: flow-eco
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT)/holbeach_atc; status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/holbeach_atc; status=$$?; \
 	for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check; then echo "PASS  $$check"; \
 	  elif grep -q "^$$check " signoff/pending; then echo "OPEN  $$check"; \
