@@ -57,7 +57,7 @@ registers: the root mux beside the west pin, the tree's root buffer and six
 levels of BUFx12 to BUFx24. The divider registers take clk_core ahead of the
 root mux, through a buffer of their own, so that clk_dev and clk_sec land
 with clk_core. Measured with sign-off's extraction on the final layout of
-run ``r20`` (latest arrival, late derates):
+run ``r21`` (latest arrival, late derates; the same layout as ``r20``):
 
 .. list-table::
    :header-rows: 1
@@ -199,7 +199,7 @@ Scan
 so every register shifts on scan_clk. ``scan_en`` loads the chains, and the
 clock gates are held open while it is high. ``scan_in[15:0]`` and
 ``scan_out[15:0]`` carry 16 chains stitched by location, with a lockup latch
-where a chain crosses from one clock domain to another. In run ``r20`` the
+where a chain crosses from one clock domain to another. In run ``r21`` the
 chains held 860 flops (chains 0 to 2) and 859 (chains 3 to 15), 13,747 in
 all, and chains 3 to 15 return their input inverted, because the kit's scan
 flop has only an inverted output. The scan shift check moved a pattern
@@ -243,12 +243,12 @@ fakeregfile_64x64) at 1.0 mW, 14 mW in all. These figures are estimates,
 since the SRAM views are typical only.
 
 The M7 straps are 0.544 um wide at a 10.8 um pitch, 24 for VDD and 24 for
-VSS. Fed over those pin shapes, sign-off's static analysis of run ``r20``
+VSS. Fed over those pin shapes, sign-off's static analysis of run ``r21``
 gave 1.06% on VDD and 0.99% on VSS, worst at the replay register file. Its
 power check counts each memory at its own Liberty figure (about 3.0 mW for
 each 256x64 SRAM and 5.9 mW for each register file, typical corner, on the
-testbench's workload) plus the planning figure above, and gave 75.5 mW for
-the block (75.4 mW in ``r20``). The views' ``sram_power.txt`` lists both figures for every
+testbench's workload) plus the planning figure above, and gave 75.4 mW for
+the block in ``r21``. The views' ``sram_power.txt`` lists both figures for every
 instance; all of them are estimates on typical-only views.
 
 Hand-off
@@ -257,11 +257,12 @@ Hand-off
 ``make signoff`` and then ``make views`` build every view from a clean
 checkout into ``build/flow/views``; none is committed. The views are taken
 from the eco variant's database, which is the layout that is signed off.
-Each was built and read back from the final layout of run ``r19``
-(``b69cf81``), with ``make views`` and ``make views-readback``, and again
-in the checkout of run ``r20`` (``5565847``), where both passed; the
-read-back scripts also fail on their planted bad views
-(``make views-readback-bad``).
+Each was built and read back in the checkout of run ``r21``
+(``c8c6ef8``), right after its ``make signoff``, with ``make views`` and
+``make views-readback``, and both passed; ``make views-readback-bad`` in
+the same checkout showed the read-back scripts failing on their planted bad
+views. The figures in the table are that read-back's. Earlier builds of
+the views (``r19``, ``r20``) passed as well.
 
 .. list-table::
    :header-rows: 1
@@ -285,8 +286,8 @@ read-back scripts also fail on their planted bad views
        session of its own from its corner's extraction and the SDC less
        ``set_driving_cell``
      - placed as one instance of a small top with the LEF: func SS setup
-       +620.1 ps and hold +73.5 ps, shift SS setup +4,555.2 ps, with no
-       outside delay; 835 of the 1,003 data ports timed, the rest being
+       +595.2 ps and hold +78.5 ps, shift SS setup +4,534.2 ps and hold
+       +82.8 ps, with no outside delay; 835 of the 1,003 data ports timed, the rest being
        unread inputs, ``scan_en``, ``scan_mode`` and constant outputs
    * - netlist
      - the final Verilog netlist with the scan chains

@@ -581,9 +581,10 @@ the reset ends is not found. The netlist is not run in four states.
 Surviving mutants
 -----------------
 
-The sign-off mutant run of this bench, in the whole sign-off of ``r13``
-(``613450c``), caught 26 of 30 mutants over all modules and 14 of 20 in
-control logic. The binding command capture (``!cfg_ack`` stuck at 1, which
+The sign-off mutant run of this bench, in the whole sign-off of ``r21``
+(``c8c6ef8``), caught 26 of 30 mutants over all modules and 15 of 20 in
+control logic, and left the nine survivors below (``r13``, with the bench
+before the pool-empty check, caught 14 of 20 in control logic). The binding command capture (``!cfg_ack`` stuck at 1, which
 runs a binding write twice and takes two handles) is caught since by the
 pool-empty check: it was run by hand on a mutated copy of the RTL, with the
 RTL's assertions off as in the mutant run, and failed in both simulators,

@@ -223,3 +223,14 @@ decided something.
      - 0 (router and sign-off deck)
      - 78,977 cells, buffers and ties aside
      - ``r20_whole_signoff_5565847.rst``
+   * - r21
+     - ``c8c6ef8``
+     - clean checkout, GDS, shift ECO, whole sign-off with ``--record``
+       (9,064 s), views
+     - +43.2 func SS, +13.5 shift SS (sign-off)
+     - 0
+     - +15.3 (func FF)
+     - 1
+     - 0 (router and sign-off deck)
+     - 78,977 cells, buffers and ties aside
+     - ``r21_record_run_c8c6ef8.rst``
