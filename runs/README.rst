@@ -234,3 +234,13 @@ decided something.
      - 0 (router and sign-off deck)
      - 78,977 cells, buffers and ties aside
      - ``r21_record_run_c8c6ef8.rst``
+   * - r23
+     - ``ce55ee3`` with trial changes (not committed)
+     - global route from ``r21``'s clock tree or global placement
+     -
+     -
+     -
+     - 1 to 40 (M2 adjustment), 2 (padding)
+     -
+     -
+     - ``r23_m2_adjustment.rst``
