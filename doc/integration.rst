@@ -57,7 +57,8 @@ registers: the root mux beside the west pin, the tree's root buffer and six
 levels of BUFx12 to BUFx24. The divider registers take clk_core ahead of the
 root mux, through a buffer of their own, so that clk_dev and clk_sec land
 with clk_core. Measured with sign-off's extraction on the final layout of
-run ``r21`` (latest arrival, late derates; the same layout as ``r20``):
+run ``r22``, release 1.0 (latest arrival, late derates; the same layout as
+``r20`` and ``r21``):
 
 .. list-table::
    :header-rows: 1
@@ -199,7 +200,7 @@ Scan
 so every register shifts on scan_clk. ``scan_en`` loads the chains, and the
 clock gates are held open while it is high. ``scan_in[15:0]`` and
 ``scan_out[15:0]`` carry 16 chains stitched by location, with a lockup latch
-where a chain crosses from one clock domain to another. In run ``r21`` the
+where a chain crosses from one clock domain to another. In run ``r22`` the
 chains held 860 flops (chains 0 to 2) and 859 (chains 3 to 15), 13,747 in
 all, and chains 3 to 15 return their input inverted, because the kit's scan
 flop has only an inverted output. The scan shift check moved a pattern
@@ -243,12 +244,12 @@ fakeregfile_64x64) at 1.0 mW, 14 mW in all. These figures are estimates,
 since the SRAM views are typical only.
 
 The M7 straps are 0.544 um wide at a 10.8 um pitch, 24 for VDD and 24 for
-VSS. Fed over those pin shapes, sign-off's static analysis of run ``r21``
+VSS. Fed over those pin shapes, sign-off's static analysis of run ``r22``
 gave 1.06% on VDD and 0.99% on VSS, worst at the replay register file. Its
 power check counts each memory at its own Liberty figure (about 3.0 mW for
 each 256x64 SRAM and 5.9 mW for each register file, typical corner, on the
 testbench's workload) plus the planning figure above, and gave 75.4 mW for
-the block in ``r21``. The views' ``sram_power.txt`` lists both figures for every
+the block in ``r22``. The views' ``sram_power.txt`` lists both figures for every
 instance; all of them are estimates on typical-only views.
 
 Hand-off
@@ -257,12 +258,14 @@ Hand-off
 ``make signoff`` and then ``make views`` build every view from a clean
 checkout into ``build/flow/views``; none is committed. The views are taken
 from the eco variant's database, which is the layout that is signed off.
-Each was built and read back in the checkout of run ``r21``
-(``c8c6ef8``), right after its ``make signoff``, with ``make views`` and
-``make views-readback``, and both passed; ``make views-readback-bad`` in
-the same checkout showed the read-back scripts failing on their planted bad
-views. The figures in the table are that read-back's. Earlier builds of
-the views (``r19``, ``r20``) passed as well.
+Each was built and read back in the checkout of run ``r22``
+(``ce55ee3``, release 1.0), right after its ``make signoff``, with
+``make views`` and ``make views-readback``, and both passed;
+``make views-readback-bad`` in the same checkout showed the read-back
+scripts failing on their planted bad views. The figures in the table are
+that read-back's, and equal those of the same steps in the checkout of
+``r21`` (``c8c6ef8``). Earlier builds of the views (``r19``, ``r20``)
+passed as well.
 
 .. list-table::
    :header-rows: 1
@@ -325,9 +328,8 @@ version of that procedure.
 Open items
 ----------
 
-The block is not signed off. Its last whole sign-off, run ``r20``, met
-every design limit; it failed on the record file, which lacks the
-constraints audit's four figures, and on the mutant check's own build of the
-RTL, which differed between runs (the check alone passes). Global route ends
-with one edge over capacity by one track, and detailed routing is clean. The
-README lists every open item with its run, and release 1.0 is not cut.
+The block is signed off: release 1.0 is run ``r22`` (``ce55ee3``), whose
+whole sign-off with the release bars gave SIGNOFF PASS, with no open row.
+Beside the sign-off, global route ends with one edge over capacity by one
+track (detailed routing is clean), and scan_clk's skew in shift mode keeps
+6.7 ps to its 80 ps limit. The README lists each with its run.

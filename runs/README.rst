@@ -234,6 +234,17 @@ decided something.
      - 0 (router and sign-off deck)
      - 78,977 cells, buffers and ties aside
      - ``r21_record_run_c8c6ef8.rst``
+   * - r22
+     - ``ce55ee3``
+     - clean checkout, GDS, shift ECO, whole sign-off with ``--release``
+       (8,847 s), views: release 1.0, SIGNOFF PASS
+     - +43.2 func SS, +13.5 shift SS (sign-off)
+     - 0
+     - +15.3 (func FF)
+     - 1
+     - 0 (router and sign-off deck)
+     - 78,977 cells, buffers and ties aside
+     - ``r22_release_ce55ee3.rst``
    * - r23
      - ``ce55ee3`` with trial changes (not committed)
      - global route from ``r21``'s clock tree or global placement
