@@ -12,6 +12,7 @@ SIGNOFF_FLAGS ?=
 ECO_MODE_SDC := $(CURDIR)/constraints/holbeach_atc_shift.sdc
 
 include tools/flow.mk
+include tools/eco.mk
 -include protocol/model.mk
 
 .PHONY: all ci bench function early-signoff signoff picture clean
@@ -27,7 +28,7 @@ function:
 	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 # What CI runs on every landing
-ci: function ci-flow
+ci: function eco-bench ci-flow
 
 # Whole sign-off of the final layout, then the project's own checks. An own
 # check that fails counts as open only where signoff/pending lists its key.
@@ -42,6 +43,37 @@ signoff: flow-eco
 	  else echo "FAIL  $$check"; status=1; fi; \
 	done; exit $$status
 
+# Release 1.1
+# Rebuilds release 1.0's layout, applies the patch and the ECO round, then
+# runs the ECO configuration's whole sign-off and the own checks on the
+# changed layout and the patched RTL. Their keys in signoff/pending start
+# with eco-. The checks that read the layout get its paths; -o keeps the
+# recursive make from taking the new layout for release 1.0's.
+ECO_SIGNOFF_CONFIG := signoff/holbeach_atc_eco.toml
+ECO_SIGNOFF_OUT := build/signoff/holbeach_atc_eco
+ECO_LAYOUT_VARS = -o $(ECO11_DEF) SIGNED_RESULTS=$(ECO11_RESULTS) SIGNOFF_SPEF_DIR=$(CURDIR)/$(ECO_SIGNOFF_OUT)/parasitics \
+  SCAN_BUILD=$(CURDIR)/build/eco/scan CROSSING_REPORT=$(CURDIR)/build/eco/crossing_skew_ss.txt \
+  CROSSING_FAST_REPORT=$(CURDIR)/build/eco/crossing_skew_ff.txt
+ECO_RTL_VARS = SCAN_BUILD=$(CURDIR)/build/eco/scan RTL_FILES="$(ECO_RTL_FILES)"
+ECO_LAYOUT_CHECKS := check-clock-tree check-crossing-skew check-vt check-floorplan check-scan-shift check-four-state-netlist \
+  check-scan-shift-bad check-four-state-netlist-bad
+ECO_RTL_CHECKS := check-four-state check-four-state-bad
+ECO_OTHER_CHECKS := check-clocks-bad check-floorplan-bad eco-patch-bad
+
+.PHONY: eco-bench signoff-eco
+eco-bench: eco-sources
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/eco_bench
+
+signoff-eco: eco-layout
+	signoff run $(ECO_SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT); status=$$?; \
+	for entry in $(addsuffix :layout,$(ECO_LAYOUT_CHECKS)) $(addsuffix :rtl,$(ECO_RTL_CHECKS)) $(addsuffix :other,$(ECO_OTHER_CHECKS)); do \
+	  check=$${entry%:*}; \
+	  case $${entry#*:} in layout) vars='$(ECO_LAYOUT_VARS)';; rtl) vars='$(ECO_RTL_VARS)';; *) vars=;; esac; \
+	  if eval $(MAKE) --no-print-directory $$check $$vars; then echo "PASS  $$check"; \
+	  elif grep -q "^eco-$$check " signoff/pending; then echo "OPEN  $$check"; \
+	  else echo "FAIL  $$check"; status=1; fi; \
+	done; exit $$status
+
 # README layout picture from the signed-off layout
 PICTURE_DEF ?= $(SIGNED_DEF)
 PICTURE_PNG ?= runs/layout.png
@@ -53,6 +85,35 @@ KLAYOUT ?= klayout
 picture: $(PICTURE_DEF)
 	PICTURE_DEF=$(PICTURE_DEF) PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_PNG=$(PICTURE_PNG) \
 	  $(KLAYOUT) -zz -r scripts/layout_picture.py
+
+# Release 1.1 sources
+# The release 1.1 change is one patch on a copy of the RTL, testbench, model
+# and interface document, so that release 1.0 still builds from rtl/ as it
+# was signed off. The copy's design.json names the copied files.
+ECO_PATCH := eco/release_1_1.patch
+ECO_SOURCES := design.json doc/interface.rst $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv model/*.sv)
+
+# apply_patch PATCH FOLDER
+apply_patch = patch -d $(2) -p1 -F0 -N -s --no-backup-if-mismatch -r - < $(1) || { echo "FAIL: $(1) does not apply"; exit 1; }
+
+.PHONY: eco-sources eco-patch-bad
+eco-sources: $(ECO_STAMP)
+
+$(ECO_STAMP): $(ECO_PATCH) $(ECO_SOURCES) scripts/eco_design.py
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/doc
+	cp -r rtl tb model $(ECO_SRC)/
+	cp doc/interface.rst $(ECO_SRC)/doc/
+	@$(call apply_patch,$(ECO_PATCH),$(ECO_SRC))
+	$(PYTHON) scripts/eco_design.py --design design.json --root build/eco/src > $(ECO_SRC)/design.json
+	touch $@
+
+# A patch whose context has moved on must not apply
+eco-patch-bad:
+	rm -rf build/eco/stale && mkdir -p build/eco/stale
+	cp -r rtl build/eco/stale/
+	! ( $(call apply_patch,tests/cases/eco_stale.patch,build/eco/stale) ) > build/eco/stale.log 2>&1
+	cat build/eco/stale.log
+	grep -q "FAIL: tests/cases/eco_stale.patch does not apply" build/eco/stale.log
 
 clean:
 	rm -rf build/*
