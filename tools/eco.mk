@@ -76,3 +76,45 @@ check-four-state-netlist: four-state-models
 check-four-state-netlist-bad: four-state-models
 	! ( $(call four_state_netlist,$(CASES)/four_state_bad.seq,$(FOUR_STATE_BUILD)/four_state_netlist_bad.log) )
 	@$(call expect_failure,$(FOUR_STATE_BUILD)/four_state_netlist_bad.log,$(CASES)/four_state_bad.expected)
+
+# Clock arrival of the added registers against the rest of clk_dev (laypnr),
+# at each corner, with the ECO's own sign-off extraction
+ECO11_REGISTERS := u_csr/write_error* u_csr/read_error*
+ECO11_SPEF_DIR := $(PROJECT_DIR)/build/signoff/holbeach_atc_eco/parasitics
+
+.PHONY: eco-clock-arrival
+eco-clock-arrival: $(ECO11_DEF)
+	@export CHECK_REGISTERS='$(ECO11_REGISTERS)'; \
+	$(call clock_session,eco_clock_arrival.tcl,SS,func,$(ECO11_DEF),$(FUNC_SDC),$(ECO11_SPEF_DIR)/SS.spef,,$(ECO11_LAYOUT)/clock_arrival_ss.log) && \
+	$(call clock_session,eco_clock_arrival.tcl,FF,func,$(ECO11_DEF),$(FUNC_SDC),$(ECO11_SPEF_DIR)/FF.spef,,$(ECO11_LAYOUT)/clock_arrival_ff.log)
+
+# Hand-off views of release 1.1 (laypnr)
+# The views and read-backs of release 1.0, on the ECO's layout and its own
+# sign-off outputs. The abstract and pin order must equal release 1.0's,
+# which are made again from release 1.0's final database, and a copy of the
+# abstract with pins moved must not.
+ECO11_VIEWS := $(PROJECT_DIR)/build/eco/views
+ECO11_VIEWS_WORK := $(PROJECT_DIR)/build/eco/views_work
+ECO11_CROSSING_REPORTS := $(PROJECT_DIR)/build/eco/crossing_skew_ss.txt $(PROJECT_DIR)/build/eco/crossing_skew_ff.txt
+ECO_VIEW_VARS = -o $(ECO11_DEF) SIGNED_RESULTS=$(ECO11_RESULTS) SIGNOFF_SPEF_DIR=$(ECO11_SPEF_DIR) \
+  VIEWS=$(ECO11_VIEWS) VIEWS_WORK=$(ECO11_VIEWS_WORK) CROSSING_REPORT=$(word 1,$(ECO11_CROSSING_REPORTS)) \
+  CROSSING_FAST_REPORT=$(word 2,$(ECO11_CROSSING_REPORTS)) VIEW_CROSSING_REPORTS="$(ECO11_CROSSING_REPORTS)"
+RELEASE_1_0_VIEWS := $(ECO11_VIEWS_WORK)/release_1_0
+
+.PHONY: views-eco views-eco-compare
+views-eco:
+	$(MAKE) --no-print-directory views views-readback views-readback-bad $(ECO_VIEW_VARS)
+	$(MAKE) --no-print-directory views-eco-compare
+
+views-eco-compare: $(SIGNED_DEF)
+	rm -rf $(RELEASE_1_0_VIEWS) && mkdir -p $(RELEASE_1_0_VIEWS)
+	cd $(RELEASE_1_0_VIEWS) && VIEW_ODB=$(SIGNED_RESULTS)/6_final.odb VIEW_LEF=$(RELEASE_1_0_VIEWS)/$(DESIGN).lef \
+	  $(call view_session,scripts/abstract_lef.tcl,$(RELEASE_1_0_VIEWS)/abstract.log)
+	$(PYTHON) $(PROJECT_DIR)/scripts/pin_order.py $(SIGNED_DEF) > $(RELEASE_1_0_VIEWS)/$(DESIGN)_pins.txt
+	cmp $(RELEASE_1_0_VIEWS)/$(DESIGN).lef $(ECO11_VIEWS)/$(DESIGN).lef
+	@echo "abstract: release 1.1's $(DESIGN).lef equals release 1.0's"
+	cmp $(RELEASE_1_0_VIEWS)/$(DESIGN)_pins.txt $(ECO11_VIEWS)/$(DESIGN)_pins.txt
+	@echo "pin order: release 1.1's $(DESIGN)_pins.txt equals release 1.0's"
+	sed -f $(CASES)/views_lef_bad.sed $(ECO11_VIEWS)/$(DESIGN).lef > $(RELEASE_1_0_VIEWS)/bad.lef
+	! cmp -s $(RELEASE_1_0_VIEWS)/$(DESIGN).lef $(RELEASE_1_0_VIEWS)/bad.lef
+	@echo "abstract: a copy with moved pins differs, as it must"
