@@ -1,0 +1,4 @@
+# Abstract of a final layout, as the views write it
+
+read_db $::env(VIEW_ODB)
+write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
