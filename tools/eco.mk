@@ -118,3 +118,19 @@ views-eco-compare: $(SIGNED_DEF)
 	sed -f $(CASES)/views_lef_bad.sed $(ECO11_VIEWS)/$(DESIGN).lef > $(RELEASE_1_0_VIEWS)/bad.lef
 	! cmp -s $(RELEASE_1_0_VIEWS)/$(DESIGN).lef $(RELEASE_1_0_VIEWS)/bad.lef
 	@echo "abstract: a copy with moved pins differs, as it must"
+
+# Equivalence of the ECO's final netlist with the patched RTL (eqcheck)
+# The placed-netlist proof of flow.mk, on the final database of the round,
+# with the reference and hints from the patched sources. Release 1.0's final
+# database against the same RTL must fail, on the response bits.
+ECO_EQ_VARS = -o $(PLACED_DEF) SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)"
+
+.PHONY: eco-eqcheck eco-eqcheck-bad
+eco-eqcheck: $(ECO11_DEF)
+	$(MAKE) --no-print-directory eqcheck $(ECO_EQ_VARS) PLACED_ODB=$(ECO11_RESULTS)/6_final.odb EQ_DIR=$(PROJECT_DIR)/build/eco/eqcheck
+
+eco-eqcheck-bad: $(ECO11_DEF)
+	! $(MAKE) --no-print-directory eqcheck $(ECO_EQ_VARS) PLACED_ODB=$(SIGNED_RESULTS)/6_final.odb \
+	  EQ_DIR=$(PROJECT_DIR)/build/eco/eqcheck_bad > $(PROJECT_DIR)/build/eco/eqcheck_bad.log 2>&1
+	grep -E "Verdict: NOT-EQUIVALENT" $(PROJECT_DIR)/build/eco/eqcheck_bad/eqcheck.log
+	grep -F "Found difference for PO: axil_bresp[1]" $(PROJECT_DIR)/build/eco/eqcheck_bad/eqcheck.log
