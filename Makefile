@@ -58,7 +58,7 @@ ECO_RTL_VARS = SCAN_BUILD=$(CURDIR)/build/eco/scan RTL_FILES="$(ECO_RTL_FILES)"
 ECO_LAYOUT_CHECKS := check-clock-tree check-crossing-skew check-vt check-floorplan check-scan-shift check-four-state-netlist \
   check-scan-shift-bad check-four-state-netlist-bad
 ECO_RTL_CHECKS := check-four-state check-four-state-bad
-ECO_OTHER_CHECKS := eco-clock-arrival check-clocks-bad check-floorplan-bad eco-patch-bad
+ECO_OTHER_CHECKS := eco-clock-arrival eco-eqcheck eco-eqcheck-bad check-clocks-bad check-floorplan-bad eco-patch-bad
 
 .PHONY: eco-bench signoff-eco
 eco-bench: eco-sources
