@@ -73,8 +73,8 @@
       "+test=completions",
       "+test=invalidation",
       "+test=purge",
-      "+test=rebind",
-      "+test=registers",
+      "+test=rebind+pool_empty",
+      "+test=registers+responses",
       "+test=resets",
       "+test=reset_lengths",
       "+test=protocol",

@@ -65,7 +65,7 @@ checks, or the layout run whose record in ``runs/`` gives the figure.
      - Every binding takes a fresh handle from a pool of 128. The retired
        handle's requests drop their fills and leave the CAM, and the handle
        returns only when no request is left and a sweep has cleared it.
-     - Run ``+test=rebind``. Rebind with a request in flight. The late completion
+     - Run ``+test=rebind+pool_empty`` (its ``rebind`` part). Rebind with a request in flight. The late completion
        fills nothing, the waiters get REBOUND and the new binding gets its
        own translation.
    * - R5
@@ -129,7 +129,7 @@ checks, or the layout run whose record in ``runs/`` gives the figure.
        core cycle that ends on each divided-clock rising edge. The
        neighbours align to them, and core logic reads the phase from the
        divider registers.
-     - Run every run (dev-domain outputs change only on the neighbour clock edges built from ``dev_phase``) and ``+test=registers``. The testbench checks both outputs, and the phase
+     - Run every run (dev-domain outputs change only on the neighbour clock edges built from ``dev_phase``) and ``+test=registers+responses`` (its ``registers`` part). The testbench checks both outputs, and the phase
        that core logic uses, against clk_dev and clk_sec. The phase outputs
        are also timed in func mode at sign-off.
    * - R10
@@ -174,7 +174,7 @@ checks, or the layout run whose record in ``runs/`` gives the figure.
      - S4 checks that the handle is still bound before a miss allocates or
        joins, and answers REBOUND otherwise. The retirement sweep starts only
        when S2 to S4 hold no lookup of the handle and its requests are gone.
-     - Run ``+test=rebind`` and ``+test=protocol``. Rebind while both ports miss on the old binding in
+     - Run ``+test=rebind+pool_empty`` (its ``rebind`` part) and ``+test=protocol``. Rebind while both ports miss on the old binding in
        every cycle. Assertion that no OST entry and no cached entry of a
        handle exists when it returns to the pool.
    * - R14

@@ -67,7 +67,11 @@ DMA engines
   ``lkpN_inv_done`` after a delay the test sets, or holds it back.
 AXI4-Lite master
   Runs the write and read channels independently, with address and data
-  skew and ``bready``/``rready`` held low for a chosen number of cycles.
+  skew and ``bready``/``rready`` held low for a chosen number of cycles. A
+  test can also stand the agent aside and send a list of accesses back to
+  back: each channel presents its next beat at the edge that takes the last,
+  ``bready`` and ``rready`` stay high, and the responses are checked in
+  order.
 Security manager
   Presents one request at a time and predicts ``sec_ack_epoch``.
 
@@ -212,15 +216,29 @@ Other checks
    * - register reset values, field widths, read-only and unmapped
        addresses, partial strobes, counters
      - AXI4-Lite registers
+   * - every write and read response code, and a read answered SLVERR
+       returns 0
+     - AXI4-Lite registers
+
+Release 1.1 answers SLVERR to an access that the register map does not
+serve, where release 1.0 answers OKAY to every access, and both releases use
+this bench. Every response code is compared with the bench function
+``expected_response``. While the constant ``SLVERR_RESPONSES`` at the top of
+``tb/atc_bench_pkg.sv`` is 0 (release 1.0), it gives OKAY for every access.
+Set to 1, it gives SLVERR for an offset that holds no register, a write to a
+read-only register, a read of ``BIND_CMD`` and a write whose ``wstrb`` is
+not 4'hf, and OKAY otherwise, with address bits [1:0] ignored. The release
+1.1 copy of the bench differs from this one only in that constant.
 
 Runs
 ----
 
-The bench has twelve runs, each a ``+test=`` plusarg. Every run starts with
-a power-on reset, and all but the register run then program the TDI streams,
-a timeout and a few bindings. Every run ends by draining every lookup and checking that every executed Invalidate
-Request was completed. The review findings are those of *Holbeach-ATC design
-review*.
+The bench has twelve runs, each a ``+test=`` plusarg. That is as many as
+sign-off takes, so a run may chain tests with ``+``. Every test starts with a
+power-on reset, and all but ``registers`` then program the TDI streams, a
+timeout and a few bindings. Every test ends by draining every lookup and
+checking that every executed Invalidate Request was completed. The review
+findings are those of *Holbeach-ATC design review*.
 
 .. list-table::
    :header-rows: 1
@@ -273,26 +291,45 @@ review*.
        value comes round
      - Security port
      - R6
-   * - ``+test=rebind``
+   * - ``+test=rebind+pool_empty``
      - binding read-back and distinct handles; rewriting a binding with 8
        misses held (REBOUND, late completions dropped, new PASID's own
-       translation); rewriting while both ports hit and miss on it every
-       cycle, then rebinding another entry until the retired handle comes
-       back and looking up the old page under the new PASID; a binding moved
-       to another TDI; after a second power-on, handles walked up the pool
-       while both ports hit, one binding keeping handle 121 while another
-       takes and retires the handles above it, and both looked up after the
-       sweep has freed them
+       translation); rewriting while both ports hit and miss on it every cycle,
+       then rebinding another entry until the retired handle comes back and
+       looking up the old page under the new PASID; a binding moved to another
+       TDI; after a second power-on, handles walked up the pool while both
+       ports hit, one binding keeping handle 121 while another takes and
+       retires the handles above it, and both looked up after the sweep has
+       freed them; then ``pool_empty``: with both ports hitting on every slot,
+       so that the sweep gets no idle slot, one binding is rewritten until it
+       holds handle 57 and others are rewritten until STATUS shows the pool
+       empty, which must not come before every handle has been given out; a
+       binding write with the pool empty reads busy, ``BIND_CMD`` written twice
+       while it is busy, and the write done once a handle returns; the pool
+       walked empty again, every handle given checked against those of every
+       valid binding; the pool refilled once the ports go idle, and every
+       binding read back and used
      - AXI4-Lite registers; Requests that meet
      - R4, R13
-   * - ``+test=registers``
+   * - ``+test=registers+responses``
      - every register, widths, read-only and unmapped addresses, partial
        strobes, a write and read issued together, channel skew and
-       back-pressure, TDI_RUN against the security port, phase output counts,
-       a sec reset released at each core cycle of a clk_sec period (the
-       acknowledge of the next request falls on the same sec edge), and an
-       ID read with ``scan_mode`` high and ``scan_en`` low, which must take
-       as many scan_clk edges as it takes clk_dev edges in functional mode
+       back-pressure, TDI_RUN against the security port, phase output counts, a
+       sec reset released at each core cycle of a clk_sec period (the
+       acknowledge of the next request falls on the same sec edge), and an ID
+       read with ``scan_mode`` high and ``scan_en`` low, which must take as
+       many scan_clk edges as it takes clk_dev edges in functional mode; then
+       ``responses``: the response to a read and a write of every register,
+       offsets 0x00C, 0x024, 0x028, 0x03C, 0x084, 0x0C0, 0x0FC, 0x110, 0x200,
+       0x7F0 and 0xFFC read and written, writes to each read-only register, a
+       read of ``BIND_CMD``, the 15 strobe patterns short of 4'hf written to
+       TIMEOUT, BIND_PASID, a TDI stream, ``BIND_CMD``, ID and an unmapped
+       offset, address bits [1:0] set, ``BIND_CMD`` values other than 1 and 2,
+       a command at index 40, with every register read back unchanged after the
+       accesses that must have no effect; accesses back to back with AW and W
+       together, W three cycles behind AW and AW three behind W; accesses in
+       the first dev cycle after a dev reset; and ``BIND_CMD`` written back to
+       back behind another
      - AXI4-Lite registers; Clocks and phase; Resets
      - R9
    * - ``+test=resets``
@@ -358,6 +395,18 @@ review*.
 
 The TDI streams are chosen so that every bit of the IDE stream is set for
 one of TDIs 1 to 3 and clear for another.
+
+``pool_empty`` relies on the sweep getting no slot while both ports hit, so
+that no retired handle returns until the pool is empty. The pool then runs
+empty after 124 binding writes besides the four standard bindings. Every
+handle has to be given out before the pool can be empty, so the kept binding
+reaches handle 57 under any allocation order, unless one of the four
+standard bindings holds it (the run then fails). The binding write made with
+the pool empty waited 4,048 cycles, one sweep pass at one slot in 16.
+Measured with ``signoff run --only design,bench`` on the release 1.0 RTL,
+``+test=rebind+pool_empty`` ran 41,950 core cycles in 0.71 s, of which
+``pool_empty`` takes 26,170, and ``+test=registers+responses`` ran 11,096
+core cycles in 0.15 s. The twelve runs together took 4.2 s.
 
 Faults found
 ------------
@@ -591,24 +640,33 @@ RTL's assertions off as in the mutant run, and failed in both simulators,
 and the sign-off's mutant run of the new bench no longer lists it.
 
 For the PASID table's state read (bit 2 of a constant index inverted), the
-last sequence of ``+test=rebind`` keeps handle 121 bound while handle 125 is
-swept. A copy of the RTL with that read mutated by hand fails it in both
-simulators, but the sign-off's mutant still survives the new bench. Its note
-does not say which handle's read it mutates, so the sequence most likely
-covers another one. The sequence also reaches handle 121 through the
-lowest-free allocation order, which the interface does not fix; with
-another order it only prints the handles it reached.
+mutated netlist of the sign-off's mutant run shows which read it is. At the
+end of a sweep pass, handle 57 is released on the state of handle 61
+instead of its own. Handle 57 then stays in the sweep when 61 is not swept
+with it, and goes back to the pool while still bound when 61 is. The last
+sequence of ``rebind`` kept handle 121 bound while 125 was swept, which is
+another read. ``pool_empty`` keeps handle 57 bound while every other handle
+is retired and a sweep pass frees them, then gives out every free handle
+again and checks each against the handles of the valid bindings. A copy of
+the RTL in which the release of handle 57 reads handle 61, with the RTL's
+assertions off, fails ``pool_empty`` in both simulators (cycle 20,766 of the
+test: binding 17 given handle 57, which binding 8 holds), while ``rebind``
+still passes on it. The sign-off's mutant run of the bench with
+``pool_empty``, on the release 1.0 RTL and with the same draw
+(``signoff run --only design,bench,mutants``, 717 s), caught it in
+``+test=rebind+pool_empty`` with the same message (cycle 36,375 of that
+run), and caught 27 of 30 mutants over all modules and 15 of 20 in control
+logic. The test is written for the drawn handle and bit. The same change on
+another handle is caught only if that handle is bound while its partner is
+swept.
 
-These survive, for the reasons given:
+These eight survive, for the reasons given:
 
 .. list-table::
    :header-rows: 1
 
    * - place
      - why it survives
-   * - PASID table state read, bit 2 of a constant index inverted
-     - see above: the handle read is not known, and the one tried by hand is
-       caught
    * - sec divider ``rising`` inverted
      - moves every security acknowledge by one sec cycle, and the interface
        gives no acknowledge latency
@@ -649,11 +707,14 @@ Not tested
   which are outside the contract.
 - A completion delayed past 128 retirements of its own OST entry, which the
   design does not exclude (finding R1).
-- The handle pool running empty (STATUS bit 2), which needs more binding
-  commands than a run can afford. The bench checks that the bit reads 0 after
-  reset and stays 0 before 128 binding writes.
-- Writes to BIND_CMD while a command is busy: the bench cannot make a
-  command last long enough to be sure that a second write lands inside it.
+- A write to BIND_CMD while a command is busy is made with the pool empty
+  (``pool_empty``) and back to back behind another (``responses``). A second
+  command carried out after the first would write the same entry with the
+  same contents, so the bench checks only the OKAY response, that busy falls,
+  and that the entry reads back and translates. It cannot tell such a second
+  command from none.
+- With the pool empty, a binding write with valid clear, which takes no
+  handle.
 - Completions with S set whose page is larger than 1 GiB are tested at
   4 GiB only.
 - The exact cycle of a purge's epoch advance and of a handle's retirement,
