@@ -27,8 +27,9 @@ bench:
 function:
 	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
-# What CI runs on every landing
-ci: function eco-bench ci-flow
+# What CI runs on every landing, release 1.1's bench on the patched copy
+# included
+ci: function eco-bench eco-patch-bad ci-flow
 
 # Whole sign-off of the final layout, then the project's own checks. An own
 # check that fails counts as open only where signoff/pending lists its key.

@@ -325,6 +325,49 @@ scan_clk and can be tighter than the block. Both SDC files source the
 sign-off helper for ``at_mean_arrival``; a top without it needs its own
 version of that procedure.
 
+Release 1.1
+-----------
+
+Release 1.1 answers SLVERR (2'b10) on ``axil_bresp`` or ``axil_rresp`` to an
+AXI4-Lite access that the register map does not serve: an offset that holds
+no register, a write to a read-only register, a read of ``BIND_CMD``, or a
+write whose ``wstrb`` is not 4'hf. Such an access still has no effect and
+such a read still returns 0. Every other access answers OKAY, as in release
+1.0, which answers OKAY to every access. A host driver that checked the
+response code of release 1.0 sees no change on the accesses it was meant to
+make.
+
+The change was made on release 1.0's routed layout. Two registers and 48
+gates were added beside the AXI4-Lite slave, the two tie cells that held
+``axil_bresp[1]`` and ``axil_rresp[1]`` low were removed, and only the nets
+whose pins changed were routed again. The outline, the pins and their order,
+the power grid, the placement of every release 1.0 cell and the clock tree
+are those of release 1.0. The two new registers hang on existing clk_dev
+leaves and arrive 8.6 and 16.1 ps after clk_dev's mean at SS.
+
+For the top level, the views of release 1.1 replace those of release 1.0 as
+follows (``make views-eco`` builds them into ``build/eco/views`` after
+``make signoff-eco``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 1.1 against release 1.0
+   * - LEF, pin order
+     - equal, byte for byte; the read-back compares them with release 1.0's,
+       made again from its final database
+   * - SDC
+     - equal
+   * - Liberty
+     - new: ``axil_bresp[1]`` and ``axil_rresp[1]`` now have clk_dev arcs
+       instead of being constant
+   * - GDS, netlist, SPEF
+     - new, from the ECO's layout and its own sign-off extraction
+   * - SRAM power, crossing-skew report
+     - rebuilt from the ECO's sign-off; the crossing flops and their
+       arrivals are unchanged
+
 Open items
 ----------
 

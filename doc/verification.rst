@@ -627,6 +627,38 @@ The check judges only the control outputs listed above, with idle inputs
 and no traffic. A register that is not reset but takes a known value before
 the reset ends is not found. The netlist is not run in four states.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with the SLVERR responses, made as an ECO on the
+routed layout (*Holbeach-ATC interface and behaviour*, AXI4-Lite registers).
+Its RTL, its copy of this bench and its copy of the interface document come
+from one patch on copies of the sources, and the bench copy differs from
+this bench only in ``SLVERR_RESPONSES``. It is verified as release 1.0 is,
+through its own sign-off configuration:
+
+- the bench, coverage, mutants and gate-level simulation of the ECO's
+  configuration run the patched bench on the patched RTL and on the ECO's
+  netlists;
+- sign-off's equivalence compares the ECO's final netlist with the patched
+  RTL's synthesized netlist, and its RTL check with the patched RTL itself;
+  ``make eco-eqcheck`` proves the same netlist equal to the patched RTL with
+  the project's equivalence tool, and ``make eco-eqcheck-bad`` shows release
+  1.0's final netlist differing from that RTL on ``axil_bresp[1]``;
+- the scan chains are traced and shifted through the ECO's final netlist;
+- the four-state check runs on the patched RTL and on the ECO's final
+  netlist with the kit's cell models (``make check-four-state-netlist``),
+  and its bad sequence fails on the netlist too.
+
+The four-state run of the netlist found a fault in the first version of the
+change. The error bits loaded the decode of the address registers whenever
+no response was out, and those registers have no reset, so both response
+codes were unknown from reset until the first access. The bits now load only
+while an access is held. The run is part of ``make signoff-eco``.
+
+The two response registers are plain flops on no scan chain, so the scan
+chains and their lengths are those of release 1.0.
+
 Surviving mutants
 -----------------
 
@@ -703,6 +735,7 @@ Not tested
 
 - Scan capture and test patterns. Shift is run only by the scan shift check
   above, without timing.
+- Scan of release 1.1's two response registers, which are on no chain.
 - More than 8 Invalidate Requests outstanding, and more than 255 credits,
   which are outside the contract.
 - A completion delayed past 128 retirements of its own OST entry, which the

@@ -255,3 +255,14 @@ decided something.
      -
      -
      - ``r23_m2_adjustment.rst``
+   * - r24
+     - ``b4b9d32`` and the trial rounds before it
+     - release 1.1 ECO round on ``r22``'s final database (under a minute),
+       ``--only frozen,slack,electrical``, own checks
+     - +43.2 func SS, +13.5 shift SS (sign-off, final round)
+     - 0
+     - +13.7 (func FF)
+     - no new global route; 90 nets routed again
+     - 0 (router)
+     - 50 cells added, 2 removed
+     - ``r24_release_1_1_eco_round.rst``

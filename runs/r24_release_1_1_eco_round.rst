@@ -121,12 +121,63 @@ value until the first access.
    * - longest boundary connection
      - 226 um
      - 36 um
-   * - setup, func SS
-     - -124.7 ps
-     - see below
+   * - nets routed again (frozen check)
+     - 85
+     - 90
+   * - setup, func SS / shift SS
+     - -124.7 / +11.2 ps
+     - +43.2 / +13.5 ps
+   * - hold, FF
+     - +15.3 ps
+     - +13.7 ps
    * - slew pins over, func SS
      - 10
-     - see below
+     - 0
    * - router violations left
      - 0
      - 0
+
+Release 1.0 has setup +43.2 / +13.5 ps and hold +15.3 ps at the same
+corners, so the round costs 1.6 ps of fast-corner hold and nothing else.
+The frozen check counts 90 nets routed again, eight more than the round
+touched: neighbours that the router moved to make way. Both rounds ran in
+under a minute at eight threads, detailed routing included.
+
+Checks of the final round, run by hand on its layout before the sign-off
+run (``--only frozen,slack,electrical`` and the own checks with
+``make signoff-eco``'s settings):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - frozen: ports, pins, pin order, outline, clock tree, placement,
+       logic
+     - pass; the except list covers the two registers, the cones' gates,
+       the two tie cells and the two output bits
+   * - clock tree, SS and FF, func and shift
+     - pass; clk_dev 309.2 to 336.9 ps at SS, skew 27.7 ps
+   * - added registers' clock arrival (``make eco-clock-arrival``)
+     - ``write_error`` 336.9 ps at SS, 16.1 ps after clk_dev's mean and
+       9.7 ps after its latest other register; ``read_error`` 329.4 ps,
+       8.6 ps after the mean. At FF 226.6 and 217.1 ps, 16.2 and 6.8 ps
+       after the mean. A pattern that matches no register fails the
+       report, as seen with ``u_csr/no_such_register*``
+   * - crossing skew, SS and FF
+     - pass, 1,517 flops, 33.6 / 31.7 ps, as in release 1.0
+   * - SLVT share
+     - 3.9%
+   * - scan chains traced and shifted through the ECO netlist
+     - pass, 16 chains, 13,747 scan flops; the two new registers are
+       plain flops and are on no chain
+   * - four-state start, patched RTL and ECO netlist
+     - pass; the bad sequence fails on the netlist too
+   * - equivalence of the ECO netlist with the patched RTL (eqcheck)
+     - EQUIVALENT; release 1.0's final netlist against the same RTL is
+       NOT-EQUIVALENT on ``axil_bresp[1]``, as it must be
+   * - abstract and pin order against release 1.0's
+     - equal, byte for byte
+   * - release 1.0 rebuilt in a clean clone
+     - final DEF sha256 ``718c62c2...``, as in ``r22``; the round's DEF is
+       ``bbfb2976...`` in both the working build and the clean clone
