@@ -15,7 +15,7 @@ include tools/flow.mk
 include tools/eco.mk
 -include protocol/model.mk
 
-.PHONY: all ci bench function early-signoff signoff picture clean
+.PHONY: all ci bench function early-signoff signoff picture picture-eco clean
 
 all: flow-check
 
@@ -115,6 +115,13 @@ eco-patch-bad:
 	! ( $(call apply_patch,tests/cases/eco_stale.patch,build/eco/stale) ) > build/eco/stale.log 2>&1
 	cat build/eco/stale.log
 	grep -q "FAIL: tests/cases/eco_stale.patch does not apply" build/eco/stale.log
+
+# Release 1.1's added cells in their part of the layout
+ECO_PICTURE_PNG ?= runs/release_1_1_eco.png
+
+picture-eco: $(ECO11_DEF)
+	PICTURE_DEF=$(ECO11_DEF) PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_PNG=$(ECO_PICTURE_PNG) \
+	  PICTURE_ADDED='eco11_* $(ECO11_REGISTERS)' $(KLAYOUT) -zz -r scripts/eco_picture.py
 
 clean:
 	rm -rf build/*
