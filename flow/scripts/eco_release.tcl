@@ -240,6 +240,40 @@ foreach name $new_names {
   dict set position $name [list $start_x $start_y]
 }
 
+# Clock leaves
+# A new register joins the leaf, among those of the slave's registers that
+# it reads, whose buffer is nearest. The buffer also pulls the register with
+# the weight of four connections, so that the leaf's wire to it stays short:
+# a register left far out on a leaf gets a slow clock edge.
+set leaves {}
+foreach entry $::eco_boundary {
+  set source [eco_inst [lindex $entry 2]]
+  if {![string match $::env(ECO_CLOCK_FROM) [$source getName]] || [$source findITerm CLK] eq "NULL"} {
+    continue
+  }
+  set leaf [[$source findITerm CLK] getNet]
+  if {$leaf ne "NULL" && $leaf ni $leaves && [eco_driver_location $leaf] ne ""} {
+    lappend leaves $leaf
+  }
+}
+if {![llength $leaves]} {
+  eco_fail "no clock leaf among the boundary registers"
+}
+set registers [lmap inst $::eco_new_insts { expr {[$inst findITerm CLK] eq "NULL" ? [continue] : [$inst getName]} }]
+proc eco_nearest_leaf {leaves x y} {
+  set best ""
+  set best_distance -1
+  foreach leaf $leaves {
+    lassign [eco_driver_location $leaf] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 for {set round 0} {$round < 40} {incr round} {
   set anchors [dict create]
   foreach entry $::eco_boundary {
@@ -247,6 +281,13 @@ for {set round 0} {$round < 40} {incr round} {
     lassign [dict get $position $inst_name] x y
     set copy [lindex [eco_nearest_copy [dict get $copies [$net getName]] $x $y] 0]
     dict lappend anchors $inst_name [eco_driver_location $copy]
+  }
+  foreach name $registers {
+    lassign [dict get $position $name] x y
+    set driver [eco_driver_location [eco_nearest_leaf $leaves $x $y]]
+    foreach weight {1 2 3 4} {
+      dict lappend anchors $name $driver
+    }
   }
   foreach name $new_names {
     set points [concat [dict get $ports $name] [expr {[dict exists $anchors $name] ? [dict get $anchors $name] : {}}]]
@@ -381,35 +422,17 @@ foreach entry $::eco_boundary {
 }
 
 # Clock
-# Each new register joins the leaf of the nearest boundary register of the
-# clk_dev slave.
 foreach inst $::eco_new_insts {
   set clock [$inst findITerm CLK]
   if {$clock eq "NULL"} {
     continue
   }
   lassign [$inst getLocation] x y
-  set best ""
-  set best_distance -1
-  foreach entry $::eco_boundary {
-    set source [eco_inst [lindex $entry 2]]
-    if {![string match $::env(ECO_CLOCK_FROM) [$source getName]] || [$source findITerm CLK] eq "NULL"} {
-      continue
-    }
-    lassign [$source getLocation] source_x source_y
-    set distance [expr {abs($source_x - $x) + abs($source_y - $y)}]
-    if {$best_distance < 0 || $distance < $best_distance} {
-      set best $source
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    eco_fail "no clock leaf for [$inst getName]"
-  }
-  set net [[$best findITerm CLK] getNet]
+  set net [eco_nearest_leaf $leaves $x $y]
+  lassign [eco_driver_location $net] leaf_x leaf_y
   $clock connect $net
   eco_touch $net
-  utl::report "ECO: [$inst getName] joins clock net [$net getName] of [$best getName]"
+  utl::report "ECO: [$inst getName] joins clock net [$net getName], [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / 1000.0}] um from its buffer"
 }
 
 # Nets of the new cells
