@@ -17,3 +17,21 @@ holbeach_atc,setup_slack_ns,0.013505
 holbeach_atc,synth_cells,79561
 holbeach_atc,timed_endpoints,57374
 holbeach_atc,wire_length_um,841872
+holbeach_atc_eco,bench_hit_latency_cycles,6
+holbeach_atc_eco,bench_lookup_rate_pct,100
+holbeach_atc_eco,bench_max_hit_latency_cycles,6
+holbeach_atc_eco,bench_mixed_bound_pct,86
+holbeach_atc_eco,bench_mixed_rate_pct,88
+holbeach_atc_eco,cell_area_um2,12520.9
+holbeach_atc_eco,core_area_um2,33732.4
+holbeach_atc_eco,die_area_um2,34578.7
+holbeach_atc_eco,excepted_endpoints,3404
+holbeach_atc_eco,exceptions,12
+holbeach_atc_eco,hold_slack_ns,0.013684
+holbeach_atc_eco,max_delays_ns,0.941
+holbeach_atc_eco,period_ns,0.941
+holbeach_atc_eco,power_mw,75.4511
+holbeach_atc_eco,setup_slack_ns,0.013505
+holbeach_atc_eco,synth_cells,79765
+holbeach_atc_eco,timed_endpoints,57382
+holbeach_atc_eco,wire_length_um,843388
