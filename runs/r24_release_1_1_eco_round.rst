@@ -103,49 +103,67 @@ whenever no response was out, from address registers that have no reset.
 The bits now load only while the access is held, so they keep their reset
 value until the first access.
 
+The second round's layout is the one that the record run ``r25`` signed
+off. It failed there on one clock pin: ``write_error`` had joined the leaf of
+the nearest boundary register but sat away from that leaf's buffer, and its
+clock edge was 68.2 ps at TT against the 60 ps that sign-off allows. The
+final round joins each new register to the leaf whose buffer is nearest and
+lets the buffer pull the register as four data connections would.
+
 .. list-table::
    :header-rows: 1
 
    * - figure
      - first round
+     - second round (``r25``)
      - final round
    * - cells added / removed
      - 52 / 2
      - 50 / 2
-   * - nets routed again
-     - 85
-     - 82
-   * - fill taken out
-     - 144
-     - 133
-   * - longest boundary connection
-     - 226 um
-     - 36 um
+     - 50 / 2
    * - nets routed again (frozen check)
      - 85
      - 90
+     - 91
+   * - longest boundary connection
+     - 226 um
+     - 36 um
+     - 32 um
    * - setup, func SS / shift SS
      - -124.7 / +11.2 ps
      - +43.2 / +13.5 ps
-   * - hold, FF
-     - +15.3 ps
-     - +13.7 ps
+     - +43.2 / +13.5 ps
+   * - hold, func FF / shift FF
+     - +15.3 / +15.7 ps
+     - +13.7 / +13.7 ps
+     - +14.3 / +15.4 ps
    * - slew pins over, func SS
      - 10
      - 0
+     - 0
+   * - added registers' clock edge at TT
+     - 
+     - 68.2 ps (limit 60)
+     - 24.6, 25.0 ps
+   * - added registers' clock arrival at SS, from clk_dev's mean
+     - 
+     - +16.1, +8.6 ps
+     - +2.6, +3.1 ps
    * - router violations left
      - 0
      - 0
+     - 0
 
-Release 1.0 has setup +43.2 / +13.5 ps and hold +15.3 ps at the same
-corners, so the round costs 1.6 ps of fast-corner hold and nothing else.
-The frozen check counts 90 nets routed again, eight more than the round
-touched: neighbours that the router moved to make way. Both rounds ran in
-under a minute at eight threads, detailed routing included.
+Release 1.0 has setup +43.2 / +13.5 ps and hold +15.3 / +15.7 ps at the same
+corners, so the final round costs 1.0 ps of fast-corner hold in func mode
+and leaves clk_dev as it was (309.2 to 324.3 ps at SS, skew 15.1 ps, against
+324.2 and 15.0 ps). The frozen check counts a few more nets routed again
+than the round touched: neighbours that the router moved to make way. Each
+round ran in under a minute at eight threads, detailed routing included.
 
-Checks of the final round, run by hand on its layout before the sign-off
-run (``--only frozen,slack,electrical`` and the own checks with
-``make signoff-eco``'s settings):
+Checks of the rounds, run by hand on their layouts before the sign-off runs
+(``--only frozen,slack,electrical`` and the own checks with
+``make signoff-eco``'s settings); the clock figures are the final round's:
 
 .. list-table::
    :header-rows: 1
@@ -157,13 +175,12 @@ run (``--only frozen,slack,electrical`` and the own checks with
      - pass; the except list covers the two registers, the cones' gates,
        the two tie cells and the two output bits
    * - clock tree, SS and FF, func and shift
-     - pass; clk_dev 309.2 to 336.9 ps at SS, skew 27.7 ps
+     - pass; clk_dev 309.2 to 324.3 ps at SS, skew 15.1 ps
    * - added registers' clock arrival (``make eco-clock-arrival``)
-     - ``write_error`` 336.9 ps at SS, 16.1 ps after clk_dev's mean and
-       9.7 ps after its latest other register; ``read_error`` 329.4 ps,
-       8.6 ps after the mean. At FF 226.6 and 217.1 ps, 16.2 and 6.8 ps
-       after the mean. A pattern that matches no register fails the
-       report, as seen with ``u_csr/no_such_register*``
+     - ``write_error`` 323.4 ps and ``read_error`` 323.9 ps at SS, 2.6
+       and 3.1 ps after clk_dev's mean of 320.8 ps; 211.9 and 212.4 ps at
+       FF, 1.6 and 2.1 ps after the mean. A pattern that matches no
+       register fails the report, as seen with ``u_csr/no_such_register*``
    * - crossing skew, SS and FF
      - pass, 1,517 flops, 33.6 / 31.7 ps, as in release 1.0
    * - SLVT share
@@ -179,5 +196,6 @@ run (``--only frozen,slack,electrical`` and the own checks with
    * - abstract and pin order against release 1.0's
      - equal, byte for byte
    * - release 1.0 rebuilt in a clean clone
-     - final DEF sha256 ``718c62c2...``, as in ``r22``; the round's DEF is
-       ``bbfb2976...`` in both the working build and the clean clone
+     - final DEF sha256 ``718c62c2...``, as in ``r22``; the second round's
+       DEF was ``bbfb2976...`` in both the working build and the clean clone
+       of ``r25``, and the final round's is ``70957add...``
