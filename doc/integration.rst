@@ -342,8 +342,9 @@ gates were added beside the AXI4-Lite slave, the two tie cells that held
 ``axil_bresp[1]`` and ``axil_rresp[1]`` low were removed, and only the nets
 whose pins changed were routed again. The outline, the pins and their order,
 the power grid, the placement of every release 1.0 cell and the clock tree
-are those of release 1.0. The two new registers hang on existing clk_dev
-leaves and arrive 8.6 and 16.1 ps after clk_dev's mean at SS.
+are those of release 1.0. The two new registers hang on an existing clk_dev
+leaf and arrive 2.6 and 3.1 ps after clk_dev's mean at SS, which leaves
+clk_dev's insertion and skew as they were.
 
 For the top level, the views of release 1.1 replace those of release 1.0 as
 follows (``make views-eco`` builds them into ``build/eco/views`` after

@@ -266,3 +266,14 @@ decided something.
      - 0 (router)
      - 50 cells added, 2 removed
      - ``r24_release_1_1_eco_round.rst``
+   * - r25
+     - ``b4b9d32``
+     - clean checkout, release 1.0 rebuilt, ECO round, whole sign-off of
+       the ECO's configuration with ``--record`` (3 h 13 min), own checks
+     - +43.2 func SS, +13.5 shift SS (sign-off)
+     - 0
+     - +13.7 (func FF)
+     - 1 (release 1.0's)
+     - 0 (router and sign-off deck)
+     - 79,130 cells, buffers and ties aside
+     - ``r25_release_1_1_record_run.rst``
