@@ -277,3 +277,14 @@ decided something.
      - 0 (router and sign-off deck)
      - 79,130 cells, buffers and ties aside
      - ``r25_release_1_1_record_run.rst``
+   * - r27
+     - ``e34b633`` and later (bench), ``r22``'s layout
+     - release 1.0's lock, design, bench, coverage, gate-level simulation
+       and mutants with the shared bench
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r27_release_1_0_shared_bench.rst``
