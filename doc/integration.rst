@@ -348,7 +348,8 @@ clk_dev's insertion and skew as they were.
 
 For the top level, the views of release 1.1 replace those of release 1.0 as
 follows (``make views-eco`` builds them into ``build/eco/views`` after
-``make signoff-eco``):
+``make signoff-eco``; they were built and read back in the checkout of run
+``r26``, ``3e94b92``, and passed):
 
 .. list-table::
    :header-rows: 1
@@ -362,7 +363,9 @@ follows (``make views-eco`` builds them into ``build/eco/views`` after
      - equal
    * - Liberty
      - new: ``axil_bresp[1]`` and ``axil_rresp[1]`` now have clk_dev arcs
-       instead of being constant
+       instead of being constant. In the small top of the read-back, 837 of
+       the 1,003 data ports are timed (835 in release 1.0), func SS setup
+       +595.3 ps and hold +78.4 ps, shift SS +4,534.3 and +82.8 ps
    * - GDS, netlist, SPEF
      - new, from the ECO's layout and its own sign-off extraction
    * - SRAM power, crossing-skew report
@@ -372,8 +375,9 @@ follows (``make views-eco`` builds them into ``build/eco/views`` after
 Open items
 ----------
 
-The block is signed off: release 1.0 is run ``r22`` (``ce55ee3``), whose
-whole sign-off with the release bars gave SIGNOFF PASS, with no open row.
+The block is signed off: release 1.0 is run ``r22`` (``ce55ee3``) and
+release 1.1 is run ``r26`` (``3e94b92``), whose whole sign-offs with the
+release bars gave SIGNOFF PASS, with no open row.
 Beside the sign-off, global route ends with one edge over capacity by one
 track (detailed routing is clean), and scan_clk's skew in shift mode keeps
 6.7 ps to its 80 ps limit. The README lists each with its run.

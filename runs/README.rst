@@ -288,3 +288,15 @@ decided something.
      -
      -
      - ``r27_release_1_0_shared_bench.rst``
+   * - r26
+     - ``3e94b92``
+     - clean checkout, release 1.0 rebuilt, ECO round, whole sign-off of
+       the ECO's configuration with ``--release`` (2 h 16 min), own checks,
+       views: release 1.1, SIGNOFF PASS
+     - +43.2 func SS, +13.5 shift SS (sign-off)
+     - 0
+     - +14.3 (func FF)
+     - 1 (release 1.0's)
+     - 0 (router and sign-off deck)
+     - 79,130 cells, buffers and ties aside; 50 added, 2 removed
+     - ``r26_release_1_1_3e94b92.rst``
