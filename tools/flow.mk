@@ -56,7 +56,11 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) $(PROJECT_DIR)/tools/synth.tcl
 ORFS_WORK := $(FLOW_BUILD)
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/base
 ORFS_LOGS := $(ORFS_WORK)/logs/asap7/$(DESIGN)/base
-ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+# FLOW_CONFIG names the layout settings; a speed grade passes its own, and
+# FLOW_EXTRA_HOOKS the hook scripts that only it reads.
+FLOW_CONFIG ?= $(PROJECT_DIR)/flow/config.mk
+FLOW_EXTRA_HOOKS ?=
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
   WORK_HOME=$(ORFS_WORK) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(LAYPNR) \
   DONT_USE_CELLS='$$(FLOW_DONT_USE_CELLS)' \
   -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
@@ -73,7 +77,7 @@ flow-place: $(PLACED_ODB)
 FLOW_HOOKS := $(addprefix $(PROJECT_DIR)/flow/scripts/,floorplan_size.tcl pin_place.tcl post_floorplan.tcl scan_swap.tcl \
   dividers.tcl macro_place.tcl pdn.tcl scan_stitch.tcl)
 
-$(PLACED_ODB): $(SYNTH_NETLIST) $(FUNC_SDC) $(PROJECT_DIR)/flow/config.mk $(FLOW_HOOKS)
+$(PLACED_ODB): $(SYNTH_NETLIST) $(FUNC_SDC) $(FLOW_CONFIG) $(FLOW_HOOKS) $(FLOW_EXTRA_HOOKS)
 	rm -rf $(addprefix $(ORFS_WORK)/,results logs objects reports)
 	mkdir -p $(ORFS_RESULTS)
 	cp $(SYNTH_NETLIST) $(ORFS_RESULTS)/1_2_yosys.v
@@ -225,7 +229,7 @@ early: $(PLACED_DEF)
 	cd $(PROJECT_DIR) && signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF)
 
 # Floorplan and scan targets
-FLOORPLAN_CHECK := $(PYTHON) $(PROJECT_DIR)/scripts/check_floorplan.py --config $(PROJECT_DIR)/flow/config.mk \
+FLOORPLAN_CHECK = $(PYTHON) $(PROJECT_DIR)/scripts/check_floorplan.py --config $(FLOW_CONFIG) \
   --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(foreach name,$(SRAM_NAMES),--lef $(PLATFORM_DIR)/lef/$(name).lef)
 
