@@ -13,6 +13,7 @@ ECO_MODE_SDC := $(CURDIR)/constraints/holbeach_atc_shift.sdc
 
 include tools/flow.mk
 include tools/eco.mk
+include tools/grade.mk
 -include protocol/model.mk
 
 .PHONY: all ci bench function early-signoff signoff picture picture-eco clean

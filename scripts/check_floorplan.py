@@ -2,6 +2,7 @@
 """Hold a placed DEF and the layout settings to the floorplan and scan targets."""
 
 import argparse
+import os
 import re
 import sys
 from collections import defaultdict
@@ -16,8 +17,16 @@ SLVT_SHARE = 0.35
 
 
 def read_settings(path):
+    """Exports of a settings file; an included file (a speed grade's base) is
+    read first, so that the including file's exports win."""
     settings = {}
     for line in open(path):
+        included = re.match(r"\s*include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)\s*$", line)
+        if included:
+            settings.update(read_settings(os.path.join(os.path.dirname(path), included.group(1))))
+            continue
+        if re.match(r"\s*-?include\b", line):
+            raise SystemExit("%s: include that the check cannot follow: %s" % (path, line.strip()))
         match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)
@@ -174,11 +183,19 @@ class Checker:
         area = sum(self.sizes[component["master"]][0] * self.sizes[component["master"]][1]
                    for component in self.design["components"].values())
         utilization = area / core_area
-        target = float(self.settings["FLOORPLAN_UTILIZATION"])
-        self.notes.append("utilization %.1f%% (target %.0f%%)" % (100 * utilization, 100 * target))
-        if abs(utilization - target) > UTILIZATION_TOLERANCE:
-            self.fail("utilization %.1f%% is not within %.0f points of %.0f%%"
-                      % (100 * utilization, 100 * UTILIZATION_TOLERANCE, 100 * target))
+        if "MAX_START_UTILIZATION" in self.settings:
+            # A given outline (a speed grade in release 1.0's outline): the
+            # utilization is what the netlist gives in it, under a ceiling.
+            ceiling = float(self.settings["MAX_START_UTILIZATION"])
+            self.notes.append("utilization %.1f%% (at most %.0f%%)" % (100 * utilization, 100 * ceiling))
+            if utilization > ceiling:
+                self.fail("utilization %.1f%% is over %.0f%%" % (100 * utilization, 100 * ceiling))
+        else:
+            target = float(self.settings["FLOORPLAN_UTILIZATION"])
+            self.notes.append("utilization %.1f%% (target %.0f%%)" % (100 * utilization, 100 * target))
+            if abs(utilization - target) > UTILIZATION_TOLERANCE:
+                self.fail("utilization %.1f%% is not within %.0f points of %.0f%%"
+                          % (100 * utilization, 100 * UTILIZATION_TOLERANCE, 100 * target))
         width = (core[2] - core[0]) / dbu
         height = (core[3] - core[1]) / dbu
         self.notes.append("core %.2f x %.2f um" % (width, height))
