@@ -16,6 +16,8 @@ EQCHECK ?= eqcheck
 DESIGN := holbeach_atc
 RTL_FILES ?= $(PROJECT_DIR)/rtl/atc_pkg.sv $(filter-out %/atc_pkg.sv,$(wildcard $(PROJECT_DIR)/rtl/*.sv))
 FUNC_SDC := $(PROJECT_DIR)/constraints/holbeach_atc_func.sdc
+# The constraints that the layout flow reads; a speed grade adds to func mode's.
+FLOW_SDC ?= $(FUNC_SDC)
 SHIFT_SDC := $(PROJECT_DIR)/constraints/holbeach_atc_shift.sdc
 
 # Synthesis (gatesyn)
@@ -77,11 +79,11 @@ flow-place: $(PLACED_ODB)
 FLOW_HOOKS := $(addprefix $(PROJECT_DIR)/flow/scripts/,floorplan_size.tcl pin_place.tcl post_floorplan.tcl scan_swap.tcl \
   dividers.tcl macro_place.tcl pdn.tcl scan_stitch.tcl)
 
-$(PLACED_ODB): $(SYNTH_NETLIST) $(FUNC_SDC) $(FLOW_CONFIG) $(FLOW_HOOKS) $(FLOW_EXTRA_HOOKS)
+$(PLACED_ODB): $(SYNTH_NETLIST) $(FLOW_SDC) $(FLOW_CONFIG) $(FLOW_HOOKS) $(FLOW_EXTRA_HOOKS)
 	rm -rf $(addprefix $(ORFS_WORK)/,results logs objects reports)
 	mkdir -p $(ORFS_RESULTS)
 	cp $(SYNTH_NETLIST) $(ORFS_RESULTS)/1_2_yosys.v
-	cp $(FUNC_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
+	cp $(FLOW_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
 	$(ORFS) $@
 
 # Clock tree to GDS (laypnr)
@@ -162,9 +164,9 @@ $(SIGNED_DEF): $(FINAL_DEF) $(PROJECT_DIR)/flow/scripts/eco.tcl
 flow-check: $(PLACED_DEF)
 
 $(PLACED_DEF): $(PLACED_ODB) $(SHIFT_SDC) $(PROJECT_DIR)/flow/scripts/check_placed.tcl
-	cd $(FLOW_BUILD) && for mode in shift func; do \
+	cd $(FLOW_BUILD) && for entry in shift:$(SHIFT_SDC) func:$(FUNC_SDC); do mode=$${entry%%:*}; \
 	  CHECK_MODE=$$mode CHECK_ODB=$(PLACED_ODB) CHECK_DEF=$(PLACED_DEF) CHECK_NETLIST=$(PLACED_NETLIST) \
-	  CHECK_SDC=$(PROJECT_DIR)/constraints/holbeach_atc_$$mode.sdc \
+	  CHECK_SDC=$${entry#*:} \
 	  CHECK_LIBS="$(SLOW_LIB_FILES)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(LAYPNR) -exit $(PROJECT_DIR)/flow/scripts/check_placed.tcl > check_$$mode.log 2>&1; \
 	  status=$$?; cat check_$$mode.log | grep -E "^(Check|\[ERROR|Error)" ; \

@@ -10,6 +10,9 @@ GRADE_FLOW_BUILD := $(GRADE_BUILD)/flow
 GRADE_CONFIG := $(PROJECT_DIR)/flow/config_fast.mk
 GRADE_FUNC_SDC := $(PROJECT_DIR)/constraints/holbeach_atc_fast_func.sdc
 GRADE_SHIFT_SDC := $(PROJECT_DIR)/constraints/holbeach_atc_fast_shift.sdc
+# The flow reads func mode's constraints with the shift-mode bound on the
+# divider paths added (constraints/holbeach_atc_fast_flow.sdc)
+GRADE_FLOW_SDC := $(GRADE_BUILD)/holbeach_atc_fast_flow.sdc
 GRADE_PERIOD_NS := 0.833
 GRADE_DESIGN := $(GRADE_BUILD)/design.json
 GRADE_RESULTS := $(GRADE_FLOW_BUILD)/results/asap7/$(DESIGN)
@@ -19,15 +22,18 @@ GRADE_SIGNOFF_CONFIG := signoff/holbeach_atc_fast.toml
 GRADE_SIGNOFF_OUT := build/signoff/holbeach_atc_fast
 GRADE_SPEF_DIR := $(PROJECT_DIR)/$(GRADE_SIGNOFF_OUT)/parasitics
 
+# The layout repeats exactly only at one thread count, so it is pinned.
+GRADE_THREADS := 8
+
 # Synthesis libraries of the grade
 GRADE_SYNTH_LIB_FILES := $(SYNTH_LIB_FILES)
 
 # What the recursive make gets. The ECO stage repairs shift-mode hold with
 # the grade's shift constraints, as release 1.0's does with its own.
-GRADE_VARS = FLOW_BUILD=$(GRADE_FLOW_BUILD) FLOW_CONFIG=$(GRADE_CONFIG) \
-  FLOW_EXTRA_HOOKS="$(GRADE_CONFIG) $(addprefix $(PROJECT_DIR)/flow/scripts/,floorplan_fixed.tcl pre_global_route_fast.tcl post_global_route_fast.tcl)" \
+GRADE_VARS = NUM_CORES=$(GRADE_THREADS) FLOW_BUILD=$(GRADE_FLOW_BUILD) FLOW_CONFIG=$(GRADE_CONFIG) \
+  FLOW_EXTRA_HOOKS="$(GRADE_CONFIG) $(addprefix $(PROJECT_DIR)/flow/scripts/,floorplan_fixed.tcl pdn_fast.tcl pre_global_route_fast.tcl post_global_route_fast.tcl eco_fast_repair.tcl)" \
   RTL_FILES="$(ECO_RTL_FILES)" FUNC_SDC=$(GRADE_FUNC_SDC) SHIFT_SDC=$(GRADE_SHIFT_SDC) \
-  ECO_MODE_SDC=$(GRADE_SHIFT_SDC) SYNTH_LIB_FILES="$(GRADE_SYNTH_LIB_FILES)"
+  FLOW_SDC=$(GRADE_FLOW_SDC) ECO_MODE_SDC=$(GRADE_SHIFT_SDC) SYNTH_LIB_FILES="$(GRADE_SYNTH_LIB_FILES)"
 GRADE_MAKE = $(MAKE) --no-print-directory $(GRADE_VARS)
 
 .PHONY: grade-design grade-synth grade-place grade-check grade-flow grade-eqcheck grade-early
@@ -38,8 +44,12 @@ $(GRADE_DESIGN): $(ECO_STAMP) $(PROJECT_DIR)/scripts/grade_design.py
 	$(PYTHON) $(PROJECT_DIR)/scripts/grade_design.py --design $(ECO_SRC)/design.json --period-ns $(GRADE_PERIOD_NS) \
 	  --flow-config flow/config_fast.mk --sdc constraints/holbeach_atc_fast_func.sdc > $@.tmp && mv $@.tmp $@
 
+$(GRADE_FLOW_SDC): $(GRADE_FUNC_SDC) $(PROJECT_DIR)/constraints/holbeach_atc_fast_flow.sdc
+	mkdir -p $(GRADE_BUILD)
+	cat $^ > $@
+
 # The stages, each redone only when its inputs changed
-grade-synth: $(ECO_STAMP)
+grade-synth: $(ECO_STAMP) $(GRADE_FLOW_SDC)
 	+$(GRADE_MAKE) synth
 grade-place: grade-synth
 	+$(GRADE_MAKE) flow-place
@@ -75,3 +85,4 @@ grade-path-classes:
 	@$(call path_class_scene,SS,shift)
 	@$(call path_class_scene,FF,shift)
 	@cat $(addprefix $(PATH_CLASS_OUT)/,SS.func.tsv FF.func.tsv SS.shift.tsv FF.shift.tsv)
+include $(PROJECT_DIR)/tools/grade_checks.mk

@@ -15,6 +15,7 @@ VIEW_INPUTS := $(addprefix $(SIGNED_RESULTS)/6_final.,odb def v gds) $(VIEW_SPEF
 # name is left out, as in the clock checks.
 VIEW_FAST_LIBS := $(filter-out %_250407.lib.gz,$(FAST_LIB_FILES))
 VIEW_SITE_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+VIEW_LIMITS ?= $(PROJECT_DIR)/signoff/$(DESIGN).limits.toml
 
 # view_run SCRIPT LOG, with the session's variables before it
 view_run = $(LAYPNR) -threads $(NUM_CORES) -exit $(PROJECT_DIR)/$(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
@@ -67,14 +68,14 @@ views: $(SIGNED_DEF) check-crossing-skew
 
 # Pin order, memory power and crossing skew
 	$(PYTHON) $(PROJECT_DIR)/scripts/pin_order.py $(SIGNED_DEF) > $(VIEWS)/$(DESIGN)_pins.txt
-	$(PYTHON) $(PROJECT_DIR)/scripts/sram_power.py --limits $(PROJECT_DIR)/signoff/$(DESIGN).limits.toml \
+	$(PYTHON) $(PROJECT_DIR)/scripts/sram_power.py --limits $(VIEW_LIMITS) \
 	  --report $(SIGNOFF_RESULTS)/report.json --instances $(SIGNOFF_RESULTS)/power/instances.tsv \
 	  --netlist $(VIEWS)/$(DESIGN).v > $(VIEWS)/sram_power.txt || { cat $(VIEWS)/sram_power.txt; exit 1; }
 	cp $(VIEW_CROSSING_REPORTS) $(VIEWS)/
 
 # README, with each mode's budgets as the timer reads them on the netlist
-	for mode in func shift; do \
-	  VIEW_SDC=$(PROJECT_DIR)/constraints/$(DESIGN)_$$mode.sdc VIEW_SDC_OUT=$(VIEWS_WORK)/$${mode}_written.sdc \
+	for entry in func:$(FUNC_SDC) shift:$(SHIFT_SDC); do mode=$${entry%%:*}; \
+	  VIEW_SDC=$${entry#*:} VIEW_SDC_OUT=$(VIEWS_WORK)/$${mode}_written.sdc \
 	  $(NETLIST_VARIABLES) $(call view_session,scripts/views_sdc.tcl,$(VIEWS_WORK)/sdc_$$mode.log); done
 	$(PYTHON) $(PROJECT_DIR)/scripts/views_readme.py --views $(VIEWS) --design $(DESIGN) --pins $(VIEWS)/$(DESIGN)_pins.txt \
 	  --mode func $(FUNC_SDC) $(VIEWS_WORK)/func_written.sdc --mode shift $(SHIFT_SDC) $(VIEWS_WORK)/shift_written.sdc \
@@ -87,6 +88,7 @@ views: $(SIGNED_DEF) check-crossing-skew
 # and timed; each extraction on the netlist; each mode's SDC on the netlist,
 # where a constraint that matches nothing fails.
 READBACK := $(VIEWS_WORK)/readback
+VIEW_CORE_PERIOD ?= 941
 CONSTRAINT_MISMATCH := STA-[0-9]+.*(not found|does nothing)
 
 # top_readback LEF LIB CLOCK FOLDER LOG
@@ -94,7 +96,7 @@ CONSTRAINT_MISMATCH := STA-[0-9]+.*(not found|does nothing)
 # constant outputs have no arc (STA-9716).
 top_readback = cd $(4) && TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef SITE_LEF=$(VIEW_SITE_LEF) \
   VIEW_LEF=$(1) VIEW_LIB=$(2) VIEW_CLOCK=$(3) VIEW_DESIGN=$(DESIGN) VIEW_WORK=$(4) VIEW_SITE=asap7sc7p5t \
-  VIEW_CORE_PERIOD=941 VIEW_SCAN_PERIOD=5000 $(call view_session,scripts/views_top.tcl,$(5),STA-9716|IFP-0028)
+  VIEW_CORE_PERIOD=$(VIEW_CORE_PERIOD) VIEW_SCAN_PERIOD=5000 $(call view_session,scripts/views_top.tcl,$(5),STA-9716|IFP-0028)
 
 # sdc_readback SDC LOG
 sdc_readback = VIEW_SDC=$(1) $(NETLIST_VARIABLES) $(call view_run,scripts/views_sdc.tcl,$(2)); \
@@ -116,9 +118,9 @@ views-readback:
 	  VIEW_SPEF=$(VIEWS)/$(DESIGN)_$$corner.spef $(NETLIST_VARIABLES) \
 	  $(call view_session,scripts/views_spef.tcl,$(READBACK)/spef_$$corner.log); \
 	  grep -E "^(Found|[0-9]+ unannotated|parasitics read-back)" $(READBACK)/spef_$$corner.log; done
-	for mode in func shift; do \
-	  $(call sdc_readback,$(VIEWS)/$(DESIGN)_$$mode.sdc,$(READBACK)/sdc_$$mode.log); \
-	  echo "$$mode: every constraint of $(DESIGN)_$$mode.sdc matches the netlist"; done
+	for entry in func:$(notdir $(FUNC_SDC)) shift:$(notdir $(SHIFT_SDC)); do mode=$${entry%%:*}; sdc=$${entry#*:}; \
+	  $(call sdc_readback,$(VIEWS)/$$sdc,$(READBACK)/sdc_$$mode.log); \
+	  echo "$$mode: every constraint of $$sdc matches the netlist"; done
 
 # Each read-back on a bad copy of its view must fail, on every line of its
 # .expected file, so that a crash or an unread file is not taken for the
@@ -156,7 +158,7 @@ views-readback-bad:
 
 # Memory power with one register file and the macro total missing
 	grep -v fakeregfile_64x64 $(SIGNOFF_RESULTS)/power/instances.tsv > $(READBACK_BAD)/instances.tsv
-	! $(PYTHON) $(PROJECT_DIR)/scripts/sram_power.py --limits $(PROJECT_DIR)/signoff/$(DESIGN).limits.toml \
+	! $(PYTHON) $(PROJECT_DIR)/scripts/sram_power.py --limits $(VIEW_LIMITS) \
 	  --report $(CASES)/views_sram_power_bad.json --instances $(READBACK_BAD)/instances.tsv \
 	  --netlist $(VIEWS)/$(DESIGN).v > $(READBACK_BAD)/sram_power.log
 	cat $(READBACK_BAD)/sram_power.log
