@@ -28,9 +28,10 @@ bench:
 function:
 	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
-# What CI runs on every landing, release 1.1's bench on the patched copy
-# included
-ci: function eco-bench eco-patch-bad ci-flow
+# What CI runs on every landing: release 1.0's checks, release 1.1's bench on
+# the patched copy, and the speed grade's bench at 833 ps and its layout up to
+# the early sign-off
+ci: function eco-bench eco-patch-bad ci-flow ci-fast
 
 # Whole sign-off of the final layout, then the project's own checks. An own
 # check that fails counts as open only where signoff/pending lists its key.

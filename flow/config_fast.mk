@@ -3,9 +3,11 @@
 
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
-# The grade's constraints: clk_core at 833 ps, clk_dev and clk_sec divided
-# from it, with the neighbours' budgets in ps as before.
-export SDC_FILE = $(PROJECT_DIR)/constraints/holbeach_atc_fast_func.sdc
+# Constraints
+# The flow reads the grade's func constraints with shift mode's bound on the
+# divider paths added (constraints/holbeach_atc_fast_flow.sdc), which make
+# writes into the build folder.
+export SDC_FILE = $(PROJECT_DIR)/build/fast/holbeach_atc_fast_flow.sdc
 export SHIFT_SDC_FILE = $(PROJECT_DIR)/constraints/holbeach_atc_fast_shift.sdc
 export FUNC_SDC_FILE = $(SDC_FILE)
 
@@ -16,7 +18,18 @@ export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/floorplan_fixed.tcl
 export FIXED_DIE_AREA = 0 0 261.900 132.030
 export FIXED_CORE_AREA = 1.080 1.080 260.820 130.950
 export MAX_START_UTILIZATION = 0.56
+export PDN_TCL = $(FLOW_DIR)/scripts/pdn_fast.tcl
+
+# Timing repair
+# Slew is repaired 20% under the limit, because routing raised slews that the
+# global-route estimate had kept under 320 ps to 335-360 ps at SS.
+export SLEW_MARGIN = 20
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/pre_global_route_fast.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/post_global_route_fast.tcl
+export PORT_BUFFER_SKIP = scan_en scan_mode
+
+# ECO round
+# Slew is repaired once more on the routed layout's own extraction.
+export ECO_PRE_REPAIR_TCL = $(FLOW_DIR)/scripts/eco_fast_repair.tcl

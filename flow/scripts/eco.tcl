@@ -42,6 +42,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 source [file join [file dirname [info script]] pre_global_route.tcl]
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
+if {[env_var_exists_and_non_empty ECO_PRE_REPAIR_TCL]} {
+  source $::env(ECO_PRE_REPAIR_TCL)
+}
 repair_timing_helper
 
 # Legalize only new and resized cells

@@ -3,31 +3,33 @@
 set block [ord::get_db_block]
 
 proc is_buffer {inst} {
-  return [string match BUF* [[$inst getMaster] getName]]
+  return [regexp {^(BUF|INV|TIE)} [[$inst getMaster] getName]]
 }
 
 # Port buffers
 # Timing repair rebuilds logic next to the ports and can take a port's buffer
 # out with it (axil_awvalid in the grade's first layout). Each signal port
-# without one gets a buffer back, and every port buffer is then held, so that
-# the ECO round after routing can't remove one either.
+# that meets logic directly gets a buffer back, and every port buffer is then
+# held, so that the ECO round after routing can't remove one either. An
+# inverter or a tie cell at the port counts as its buffer, and the ports that
+# both modes hold by case analysis are left as they are.
 set port_buffer BUFx2_ASAP7_75t_R
 set restored {}
 global_route -start_incremental
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] == 0} {
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $::env(PORT_BUFFER_SKIP)} {
     continue
   }
-  set cells [lsort -unique [lmap iterm [$net getITerms] { $iterm getInst }]]
   if {[$bterm getIoType] eq "INPUT"} {
-    if {[llength $cells] == 1 && [is_buffer [lindex $cells 0]]} {
+    set logic [lmap iterm [$net getITerms] { expr {[is_buffer [$iterm getInst]] ? [continue] : $iterm} }]
+    if {![llength $logic]} {
       continue
     }
     insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer -buffer_name port_input
   } else {
-    set driver [lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
-    if {$driver eq "" || [is_buffer $driver] && [llength $cells] == 1} {
+    set drivers [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }]
+    if {![llength $drivers] || [is_buffer [lindex $drivers 0]]} {
       continue
     }
     insert_buffer -load_pins [get_ports [$bterm getName]] -buffer_cell $port_buffer -buffer_name port_output
@@ -57,6 +59,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 estimate_parasitics -global_routing
 
 # Detailed routing starts only from a global route with no overflow.
-if {[file size $::env(REPORTS_DIR)/congestion_post_port_repair.rpt] > 0} {
+set report $::env(REPORTS_DIR)/congestion_post_port_repair.rpt
+if {[file exists $report] && [file size $report] > 0} {
   error "global route ends with overflow (congestion_post_port_repair.rpt)"
 }
