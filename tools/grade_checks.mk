@@ -33,9 +33,14 @@ GRADE_PLACED_CHECKS := check-floorplan
 GRADE_OTHER_CHECKS := grade-floorplan-bad grade-final-eqcheck grade-final-eqcheck-bad
 GRADE_OTHER_VARS = -o grade-flow -o $(SIGNED_DEF)
 
-.PHONY: signoff-fast
+.PHONY: signoff-fast fast-own-checks
 signoff-fast: grade-flow grade-design $(SIGNED_DEF)
 	signoff run $(GRADE_SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(GRADE_SIGNOFF_OUT); status=$$?; \
+	$(MAKE) --no-print-directory fast-own-checks -o grade-flow -o $(SIGNED_DEF) || status=1; exit $$status
+
+# The own checks alone, on the grade's layout and its sign-off extraction
+fast-own-checks: grade-flow $(SIGNED_DEF)
+	@status=0; \
 	for entry in $(addsuffix :layout,$(GRADE_LAYOUT_CHECKS)) $(addsuffix :placed,$(GRADE_PLACED_CHECKS)) \
 	  $(addsuffix :other,$(GRADE_OTHER_CHECKS)); do \
 	  check=$${entry%:*}; \
