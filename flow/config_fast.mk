@@ -20,9 +20,17 @@ export FIXED_CORE_AREA = 1.080 1.080 260.820 130.950
 export MAX_START_UTILIZATION = 0.56
 export PDN_TCL = $(FLOW_DIR)/scripts/pdn_fast.tcl
 
+# Clock tree
+# Divided clocks land within 15 ps of clk_core's mean, not 30. In shift mode
+# the dev and sec trees hang on the root without their dividers' delay, so
+# clk_sec's registers came 60 ps ahead of its func-mode place and scan_clk's
+# skew reached 86.3 ps at SS; with one more pad on clk_sec it is 63.5 ps.
+export CLOCK_LANDING_TOLERANCE = 15
+
 # Timing repair
-# Slew is repaired 20% under the limit, because routing raised slews that the
-# global-route estimate had kept under 320 ps to 335-360 ps at SS.
+# Slew is repaired 20% under the limit, because sign-off read slews of 335 to
+# 360 ps at SS (limit 320 ps) where the flow's repair had passed them. The
+# margin alone did not clear those (runs record of the grade's layouts).
 export SLEW_MARGIN = 20
 
 # Routing
