@@ -1028,6 +1028,118 @@ Derived sizes and margins
      - 16 chains
      -
 
+Speed grade at 1.2 GHz
+----------------------
+
+Release 2.0 is a faster grade of release 1.1 for a controller whose clock
+root runs at 1.2 GHz. It has release 1.1's function, and release 1.0's
+outline, pins, pin order and abstract, so that it drops into the same place
+in the chip. Only the clocks change. The neighbours' input and output delays
+keep their values in ps, so the share of each cycle left inside the block
+shrinks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - releases 1.0 and 1.1
+     - speed grade
+     - setup uncertainty (3%)
+   * - clk_core
+     - 941 ps (1.0625 GHz)
+     - 833 ps (1.2 GHz)
+     - 25.0 ps
+   * - clk_dev, divide by 2
+     - 1,882 ps
+     - 1,666 ps
+     - 50.0 ps
+   * - clk_sec, divide by 4
+     - 3,764 ps
+     - 3,332 ps
+     - 100.0 ps
+   * - scan_clk
+     - 5 ns
+     - 5 ns
+     - 150 ps
+
+Hold uncertainty stays 8 ps, and every other target is release 1.0's. The
+core outline is given (259.740 x 129.870 um), and synthesis at 833 ps gives
+a starting utilization of 52.3% in it, against 51.9% for release 1.0 and a
+limit of 56%.
+
+The budgets below are what each path class has inside the block at SS,
+before clock-to-output, logic, wire and setup. A crossing also loses the
+80 ps that the clocks may differ at its flops. The SRAM read loses the
+macro's clock-to-output, 240 ps with its 10% derate (an estimate). The
+slack is the worst setup slack of the class in func mode at SS (shift mode
+for the dividers) on the grade's final layout, from sign-off's extraction
+(``make grade-path-classes``, run ``r36``). Each endpoint counts once, in
+the class of its worst path, so a class whose endpoints are all reached
+sooner by another class shows none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path class
+     - budget at 941 ps
+     - budget at 833 ps
+     - slack reached
+   * - lookup port register (clk_dev) into the first core stage
+     - 833 ps (941 less 28 less 80)
+     - 728 ps
+     - met; no endpoint's worst path is in this class
+   * - SRAM read with tag and epoch compare and way select (S2 to S4)
+     - 673 ps after the read in S2, 913 ps in S3 and S4
+     - 568 ps and 808 ps
+     - +52.6 ps
+   * - fill path across the block (completion parser and miss table to
+       the SRAM pins)
+     - 913 ps
+     - 808 ps
+     - +52.0 ps at the SRAM pins, +47.2 ps in the miss logic
+   * - crossings with clk_core, by capturing clock (core, dev, sec)
+     - 833, 805 and 748 ps
+     - 728, 703 and 653 ps
+     - +177.9 ps
+   * - divider paths in shift mode (one core period, clock latency left
+       out)
+     - 941 ps
+     - 833 ps
+     - +53.9 ps
+   * - TLP streams (380 ps outside, clk_core)
+     - 533 ps
+     - 428 ps
+     - +57.0 ps (all ports)
+   * - lookup ports (850 ps outside, clk_dev)
+     - 976 ps
+     - 766 ps
+     -
+   * - AXI4-Lite (1,035 ps outside, clk_dev)
+     - 791 ps
+     - 581 ps
+     -
+   * - security port (2,070 ps outside, clk_sec)
+     - 1,581 ps
+     - 1,162 ps
+     -
+   * - other clk_core logic
+     - 913 ps
+     - 808 ps
+     - +43.4 ps
+
+Release 1.1's own layout, timed at the grade's clocks, missed by 33 to 62 ps
+in every clk_core class and by 94.5 ps on the divider paths in shift mode
+(run ``r28``). Each class misses by less than the 108 ps that the period
+loses, so the logic depth fits and no RTL change is needed. Synthesis at
+833 ps and repair with SLVT cells by slack (17.9% of the cells, against
+3.9%, run ``r36``) closed them. The divider paths needed more. The divider registers are
+clocked at the root, ahead of the core tree, so in func mode these paths
+gain the tree's depth for setup and need it as delay for hold. The flow
+repairs func mode only, and its hold repair put that delay on the stem that
+all of them share, which shift mode counts in full. The flow therefore
+reads shift mode's bound on these paths beside the func constraints
+(runs ``r33`` and ``r34``).
+
 Runs
 ----
 
