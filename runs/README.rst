@@ -300,3 +300,96 @@ decided something.
      - 0 (router and sign-off deck)
      - 79,130 cells, buffers and ties aside; 50 added, 2 removed
      - ``r26_release_1_1_3e94b92.rst``
+   * - r28
+     - ``b1f9025``, ``r26``'s layout
+     - the speed grade's plan: release 1.1's final layout timed at 833 ps
+       (``--only slack``) and by path class
+     - -61.6 func SS, -94.5 shift SS (sign-off)
+     - -50.1 func, -23.4 shift
+     - +14.3 (func FF)
+     -
+     -
+     -
+     - ``r28_speed_grade_plan.rst``
+   * - r29
+     - ``32dca38``
+     - the grade's first layout, release 1.1's settings in the given
+       outline, ``--only slack,electrical``
+     - +13.1 (sign-off, worst of all)
+     - 0
+     - +15.1
+     - 7 first, 1 after repair
+     -
+     - 81,015 cells after synthesis, 52.3% starting utilization
+     - ``r29_speed_grade_closure.rst``
+   * - r30
+     - ``6f1b276`` in part (scratch)
+     - M4 to M7 reserve 10%
+     - +15.1 shift (flow)
+     -
+     -
+     - 0
+     -
+     -
+     - ``r29_speed_grade_closure.rst``
+   * - r31
+     - ``6f1b276`` (scratch)
+     - port buffers put back after global route, overflow guard
+     - -26.0 shift SS (sign-off)
+     - -2.9 shift
+     - +15.6
+     - 0
+     -
+     -
+     - ``r29_speed_grade_closure.rst``
+   * - r32
+     - ``6f1b276`` and edits (four runs)
+     - slew margin 20%, and two settings that changed nothing
+     -
+     -
+     -
+     - 1 after repair; the flow stops
+     -
+     -
+     - ``r29_speed_grade_closure.rst``
+   * - r33
+     - edits of ``6f1b276`` (scratch)
+     - M5 straps at 10.8 um, ``--only slack,electrical,power,ir,grid``
+     - -108.2 shift SS (sign-off)
+     - -93.3 shift
+     - +16.9
+     - 0
+     -
+     - drop 1.18%, 83.9 mW
+     - ``r29_speed_grade_closure.rst``
+   * - r34
+     - ``01e9e87``
+     - the flow reads shift mode's divider bound; ECO slew repair
+     - +42.5 (sign-off, worst of all)
+     - 0
+     - +16.1
+     - 0
+     -
+     - SLVT 19.6%; final DEF ``7132d783...``
+     - ``r29_speed_grade_closure.rst``
+   * - r35
+     - ``01e9e87``, ``r34``'s layout
+     - whole sign-off of the grade with ``--record``, own checks
+     - see the record
+     -
+     -
+     - 0
+     -
+     -
+     - ``r35_speed_grade_record_run.rst``
+   * - r36
+     - ``3617333``
+     - divided clocks land within 15 ps; ``--only slack,electrical``, own
+       checks, path classes
+     - +43.6 (sign-off, worst of all)
+     - 0
+     - +16.5
+     - 0
+     -
+     - SLVT 17.9%; scan_clk shift skew 63.5 ps
+     - ``r29_speed_grade_closure.rst``

@@ -35,3 +35,21 @@ holbeach_atc_eco,setup_slack_ns,0.013505
 holbeach_atc_eco,synth_cells,79765
 holbeach_atc_eco,timed_endpoints,57382
 holbeach_atc_eco,wire_length_um,843388
+holbeach_atc_fast,bench_hit_latency_cycles,6
+holbeach_atc_fast,bench_lookup_rate_pct,100
+holbeach_atc_fast,bench_max_hit_latency_cycles,6
+holbeach_atc_fast,bench_mixed_bound_pct,86
+holbeach_atc_fast,bench_mixed_rate_pct,88
+holbeach_atc_fast,cell_area_um2,12855.4
+holbeach_atc_fast,core_area_um2,33732.4
+holbeach_atc_fast,die_area_um2,34578.7
+holbeach_atc_fast,excepted_endpoints,3404
+holbeach_atc_fast,exceptions,12
+holbeach_atc_fast,hold_slack_ns,0.016133
+holbeach_atc_fast,max_delays_ns,0.833
+holbeach_atc_fast,period_ns,0.833
+holbeach_atc_fast,power_mw,83.7274
+holbeach_atc_fast,setup_slack_ns,0.042521
+holbeach_atc_fast,synth_cells,81005
+holbeach_atc_fast,timed_endpoints,57386
+holbeach_atc_fast,wire_length_um,849811

@@ -14,7 +14,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # M5 straps stand 10.8 um apart, against 5.4 um in release 1.0. With the
 # grade's denser repair, the last global-route overflow lay where a strap
 # column's via stacks cross the miss table's register block, and half the
-# columns take that away. Static drop rose from 1.06% to 1.18% (limit 3%).
+# columns take that away. Static drop was 1.18 to 1.84% in the grade's
+# runs, against 1.06% in release 1.0 (limit 3%).
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
