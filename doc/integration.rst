@@ -372,12 +372,58 @@ follows (``make views-eco`` builds them into ``build/eco/views`` after
      - rebuilt from the ECO's sign-off; the crossing flops and their
        arrivals are unchanged
 
+Release 2.0, the 1.2 GHz speed grade
+------------------------------------
+
+Release 2.0 is release 1.1's function at clk_core 833 ps (1.2 GHz), with
+clk_dev at 1,666 ps and clk_sec at 3,332 ps. It was laid out anew in
+release 1.0's outline, with the same pins, pin order and supply pins on M7,
+so it takes release 1.0's place in the floorplan unchanged. The port budgets
+that the neighbours were given stay the same in ps (380 ps on the TLP
+streams, 850 ps on the lookup ports, 1,035 ps on AXI4-Lite and 2,070 ps on
+the security port), so the top-level wires between the block and its
+neighbours must meet them at the shorter periods.
+
+``make signoff-fast`` and then ``make views-fast`` build the grade's views
+into ``build/fast/views``. They were built and read back in the checkout of
+run ``r37`` (``6c7cb6d``), and passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 2.0 against release 1.0
+   * - LEF, pin order
+     - equal, byte for byte; the read-back compares them with release 1.0's,
+       made again from its final database
+   * - SDC
+     - ``holbeach_atc_fast_func.sdc`` and ``holbeach_atc_fast_shift.sdc``:
+       the periods, the setup uncertainties and the one-core-period bounds
+       at 833 ps, the rest as in release 1.0
+   * - Liberty
+     - new, at the grade's periods. In the small top of the read-back, 837
+       of the 1,003 data ports are timed, func SS setup +517.9 ps and hold
+       +86.7 ps, shift SS +4,574.9 and +94.7 ps
+   * - GDS, netlist, SPEF, SRAM power, crossing-skew report
+     - new, from the grade's layout and its own sign-off
+
+At SS the grade's clk_core registers see the clock between 289.3 and
+316.0 ps after the port, clk_dev's between 312.7 and 329.5 ps and clk_sec's
+between 274.7 and 282.4 ps; the crossing flops differ by at most 34.7 ps.
+The grade draws 83.7 mW on the bench's workload against release 1.1's
+75.5 mW (both with the memories as estimates), and its static drop is 1.84%
+against 1.06%, because it has half as many M5 straps. A hit still takes 6
+core cycles, 5.0 ns at 833 ps.
+
 Open items
 ----------
 
-The block is signed off: release 1.0 is run ``r22`` (``ce55ee3``) and
-release 1.1 is run ``r26`` (``3e94b92``), whose whole sign-offs with the
-release bars gave SIGNOFF PASS, with no open row.
-Beside the sign-off, global route ends with one edge over capacity by one
-track (detailed routing is clean), and scan_clk's skew in shift mode keeps
-6.7 ps to its 80 ps limit. The README lists each with its run.
+The block is signed off: release 1.0 is run ``r22`` (``ce55ee3``),
+release 1.1 is run ``r26`` (``3e94b92``) and release 2.0 is run ``r37``
+(``6c7cb6d``), whose whole sign-offs with the release bars gave SIGNOFF
+PASS, with no open row.
+Beside the sign-off, in releases 1.0 and 1.1 global route ends with one
+edge over capacity by one track (detailed routing is clean), and scan_clk's
+skew in shift mode keeps 6.7 ps to its 80 ps limit. Release 2.0's global
+route ends with none, and its scan_clk skew keeps 16.5 ps. The README lists
+each with its run.

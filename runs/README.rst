@@ -393,3 +393,15 @@ decided something.
      -
      - SLVT 17.9%; scan_clk shift skew 63.5 ps
      - ``r29_speed_grade_closure.rst``
+   * - r37
+     - ``6c7cb6d``
+     - clean checkout, the grade rebuilt, whole sign-off with
+       ``--release`` (1 h 7 min), own checks, views: release 2.0, SIGNOFF
+       PASS; releases 1.0 and 1.1 rebuilt to ``r22``'s and ``r26``'s DEFs
+     - +43.6 func SS, +61.2 shift SS (sign-off)
+     - 0
+     - +16.5 (func FF)
+     - 0
+     - 0 (router and sign-off deck)
+     - 81,005 cells after synthesis, 56.6% utilization, 83.7 mW
+     - ``r37_release_2_0_6c7cb6d.rst``
