@@ -1073,7 +1073,8 @@ before clock-to-output, logic, wire and setup. A crossing also loses the
 macro's clock-to-output, 240 ps with its 10% derate (an estimate). The
 slack is the worst setup slack of the class in func mode at SS (shift mode
 for the dividers) on the grade's final layout, from sign-off's extraction
-(``make grade-path-classes``, run ``r36``). Each endpoint counts once, in
+(``make grade-path-classes`` on the release run ``r37``'s layout and
+extraction, which are ``r36``'s). Each endpoint counts once, in
 the class of its worst path, so a class whose endpoints are all reached
 sooner by another class shows none.
 
@@ -1109,19 +1110,19 @@ sooner by another class shows none.
    * - TLP streams (380 ps outside, clk_core)
      - 533 ps
      - 428 ps
-     - +57.0 ps (all ports)
+     - +57.0 ps
    * - lookup ports (850 ps outside, clk_dev)
      - 976 ps
      - 766 ps
-     -
+     - +329.8 ps
    * - AXI4-Lite (1,035 ps outside, clk_dev)
      - 791 ps
      - 581 ps
-     -
+     - +170.2 ps
    * - security port (2,070 ps outside, clk_sec)
      - 1,581 ps
      - 1,162 ps
-     -
+     - +762.8 ps
    * - other clk_core logic
      - 913 ps
      - 808 ps

@@ -32,8 +32,17 @@ proc clock_name {clock} {
 set lookup_ram {*/g_way*.u_tag_ram/* */g_way*.u_data_ram/* */u_lookup_pipe/s2_* */u_lookup_pipe/s3_*}
 
 proc path_class {start end start_clock end_clock} {
-  if {[is_port $start] || [is_port $end]} {
-    return ports
+  foreach object [list $start $end] {
+    if {[is_port $object]} {
+      set name [object_name $object]
+      foreach {pattern interface} {tlp_* "TLP streams" lkp* "lookup ports" axil_* AXI4-Lite sec_req* "security port"
+                                   sec_ack* "security port"} {
+        if {[string match $pattern $name]} {
+          return "ports: $interface"
+        }
+      }
+      return "ports: other"
+    }
   }
   set from [object_name $start]
   set to [object_name $end]
