@@ -14,6 +14,7 @@ ECO_MODE_SDC := $(CURDIR)/constraints/holbeach_atc_shift.sdc
 include tools/flow.mk
 include tools/eco.mk
 include tools/grade.mk
+include tools/grade_lp.mk
 -include protocol/model.mk
 
 .PHONY: all ci bench function early-signoff signoff picture picture-eco clean
@@ -29,9 +30,10 @@ function:
 	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 # What CI runs on every landing: release 1.0's checks, release 1.1's bench on
-# the patched copy, and the speed grade's bench at 833 ps and its layout up to
-# the early sign-off
-ci: function eco-bench eco-patch-bad ci-flow ci-fast
+# the patched copy, and release 2.1's bench at 833 ps and its layout up to the
+# early sign-off. Release 2.0's part (ci-fast) left CI to keep it near 20
+# minutes, since release 2.1 runs the same bench and checks on its own layout.
+ci: function eco-bench eco-patch-bad ci-flow ci-fast-lp
 
 # Whole sign-off of the final layout, then the project's own checks. An own
 # check that fails counts as open only where signoff/pending lists its key.

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Hold the SLVT share of a layout's cells to the specification's 35%."""
+"""Hold the SLVT share of a layout's cells to the specification's 35%, or to a
+release's own lower goal."""
 
 import argparse
 import re
@@ -13,6 +14,7 @@ PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--max-share", type=float, default=SLVT_SHARE)
     args = parser.parse_args()
 
     text = open(args.def_path).read()
@@ -37,8 +39,8 @@ def main():
     share = flavours["SL"] / cells
     print("cells %d (fill, decap, taps and macros left out): LVT %d, RVT %d, SLVT %d"
           % (cells, flavours["L"], flavours["R"], flavours["SL"]))
-    print("SLVT share %.1f%% (limit %.0f%%)" % (100 * share, 100 * SLVT_SHARE))
-    if share > SLVT_SHARE:
+    print("SLVT share %.1f%% (limit %g%%)" % (100 * share, 100 * args.max_share))
+    if share > args.max_share:
         print("FAIL: SLVT is %.1f%% of the cells" % (100 * share))
         print("Vt check failed")
         return 1
