@@ -19,7 +19,8 @@ LP_DEF := $(LP_BUILD)/flow/results/asap7/$(DESIGN)/eco/6_final.def
 LP_HOOKS := $(PROJECT_DIR)/flow/config_fast.mk \
   $(addprefix $(PROJECT_DIR)/flow/scripts/,floorplan_fixed.tcl pdn_fast.tcl pre_global_route_fast.tcl \
   post_global_route_fast.tcl eco_fast_repair.tcl post_floorplan_lp.tcl \
-  post_global_route_lp.tcl scan_tree_repair_lp.tcl eco_lp_repair.tcl)
+  post_global_route_lp.tcl held_ports_lp.tcl slvt_by_slack_lp.tcl eco_repair_lp.tcl \
+  post_cts_lp.tcl)
 
 # The SLVT share goal, release 2.0's share in r37
 LP_SLVT_SHARE := 0.179
