@@ -53,3 +53,22 @@ holbeach_atc_fast,setup_slack_ns,0.042521
 holbeach_atc_fast,synth_cells,81005
 holbeach_atc_fast,timed_endpoints,57386
 holbeach_atc_fast,wire_length_um,849811
+holbeach_atc_fast_lp,bench_hit_latency_cycles,6
+holbeach_atc_fast_lp,bench_lookup_rate_pct,100
+holbeach_atc_fast_lp,bench_max_hit_latency_cycles,6
+holbeach_atc_fast_lp,bench_mixed_bound_pct,86
+holbeach_atc_fast_lp,bench_mixed_rate_pct,88
+holbeach_atc_fast_lp,cell_area_um2,12765.4
+holbeach_atc_fast_lp,core_area_um2,33732.4
+holbeach_atc_fast_lp,die_area_um2,34578.7
+holbeach_atc_fast_lp,excepted_endpoints,3404
+holbeach_atc_fast_lp,exceptions,12
+holbeach_atc_fast_lp,hold_slack_ns,0.003067
+holbeach_atc_fast_lp,max_delays_ns,0.833
+holbeach_atc_fast_lp,non_memory_power_mw,24.4259
+holbeach_atc_fast_lp,period_ns,0.833
+holbeach_atc_fast_lp,power_mw,78.6595
+holbeach_atc_fast_lp,setup_slack_ns,0.026694
+holbeach_atc_fast_lp,synth_cells,74455
+holbeach_atc_fast_lp,timed_endpoints,58234
+holbeach_atc_fast_lp,wire_length_um,836888
