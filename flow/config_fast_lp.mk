@@ -17,9 +17,10 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/post_floorplan_lp.tcl
 
 # Clock tree
 # Buffers that the tree builder put behind clock gates with few registers
-# are taken out before the landing step (post_cts_lp.tcl).
+# near by are taken out before the landing step (post_cts_lp.tcl).
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts_lp.tcl
 export GATED_LEAF_MAX_SINKS = 10
+export GATED_LEAF_MAX_DISTANCE = 12
 
 # Timing repair
 # After the repairs at global route, cells whose output has more than

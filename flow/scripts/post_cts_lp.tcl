@@ -6,8 +6,13 @@
 # gated layout, though most gates drive six registers or so. Where a gate
 # drives one buffer and that buffer drives no more than GATED_LEAF_MAX_SINKS
 # register clock pins, the registers go on the gate's own net and the buffer
-# goes. Gates that drove their registers directly there read 28 ps of slew at
-# TT on sign-off's extraction.
+# goes, unless a register lies more than GATED_LEAF_MAX_DISTANCE um from the
+# gate. Placement leaves some gates far from their registers, next to the
+# buffer's input: taken out regardless, 27 register clock pins behind five
+# such gates read up to 66.5 ps of slew at TT in sign-off (limit 60), 20 to
+# 27 um from their gate (runs record r47). Moving the gate to the buffer's
+# place, one drive up, cost 628 hold buffers more and raised SLVT to 19.0%
+# (runs record r48).
 set block [ord::get_db_block]
 set gates [lmap inst [$block getInsts] { expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]} }]
 set removed 0
@@ -27,8 +32,12 @@ foreach inst $gates {
     continue
   }
   set registers 1
+  lassign [$inst getLocation] gate_x gate_y
+  set reach [expr {$::env(GATED_LEAF_MAX_DISTANCE) * [$block getDbUnitsPerMicron]}]
   foreach iterm $sinks {
-    if {![get_property [sta::db_to_sta_pin $iterm] is_register_clock]} {
+    lassign [[$iterm getInst] getLocation] x y
+    if {![get_property [sta::db_to_sta_pin $iterm] is_register_clock]
+        || abs($x - $gate_x) + abs($y - $gate_y) > $reach} {
       set registers 0
     }
   }
