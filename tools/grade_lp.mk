@@ -110,9 +110,11 @@ lp-check-vt-bad:
 	@$(call expect_failure,$(LP_BUILD)/vt_bad.log,$(CASES)/vt_lp_bad.expected)
 
 # Hand-off views of release 2.1
+# The views read the memories' power limits from the locked limits file,
+# which release 2.1 shares with release 2.0.
 .PHONY: views-fast-lp
 views-fast-lp: $(SIGNED_DEF)
-	+$(LP_MAKE) views-fast -o grade-flow
+	+$(LP_MAKE) views-fast -o grade-flow GRADE_SIGNOFF_CONFIG=signoff/holbeach_atc_fast.toml
 	@echo "abstract and pin order: release 2.1's equal release 1.0's"
 
 # What CI adds for release 2.1
