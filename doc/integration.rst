@@ -415,13 +415,79 @@ The grade draws 83.7 mW on the bench's workload against release 1.1's
 against 1.06%, because it has half as many M5 straps. A hit still takes 6
 core cycles, 5.0 ns at 833 ps.
 
+Release 2.1, the same grade at lower power
+------------------------------------------
+
+Release 2.1 is release 2.0 laid out again: the same function, periods,
+port budgets, outline, pins, pin order and supply pins, so it drops into
+release 2.0's place unchanged. Synthesis gates register clocks, which cut
+the power outside the memories by 16.7%. ``make signoff-fast-lp`` and then
+``make views-fast-lp`` build its views into ``build/fast_lp/views``. They
+were built and read back in the checkout of run ``r50`` (``7498416``, with
+the views target of ``a4a3935``), and passed. The comparison step's own
+lines name release 2.0, whose recipe it shares; the files compared were
+release 2.1's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 2.1 against release 2.0
+   * - LEF, pin order
+     - equal to release 1.0's, byte for byte, as release 2.0's are
+   * - SDC
+     - release 2.0's files, unchanged
+   * - Liberty
+     - new. In the small top of the read-back, 837 of the 1,003 data ports
+       are timed, func SS setup +301.0 ps and hold +78.2 ps, shift SS
+       +4,473.1 and +84.6 ps
+   * - GDS, netlist, SPEF, SRAM power, crossing-skew report
+     - new, from release 2.1's layout and its own sign-off
+
+At SS, clk_core's registers see the clock between 270.6 and 322.5 ps after
+the port, clk_dev's between 305.8 and 339.0 ps and clk_sec's between 293.8
+and 299.0 ps; the crossing flops differ by at most 45.7 ps. Registers
+behind a clock gate without a buffer of its own are among the earliest.
+The static drop is 1.46%.
+
+Power on the bench's workload at 833 ps, by sign-off's power check (TT):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part (mW)
+     - release 2.0 (``r37``)
+     - release 2.1 (``r50``)
+   * - clock tree and clock gates
+     - 9.705
+     - 9.885
+   * - registers
+     - 16.906
+     - 11.958
+   * - other logic
+     - 2.802
+     - 2.650
+   * - memories
+     - 54.265
+     - 54.232
+   * - total
+     - 83.677
+     - 78.724
+
+The memories' figure is the same estimate as before: each
+fakeram_256x64 at 3.4 mW and each register file at 6.6 mW by its own
+Liberty on the workload (40.2 mW for the ten), plus the planning figures
+of 1.5 and 1.0 mW each (14.0 mW), as ``sram_power.txt`` in the views lists
+for every instance. For the chip's IR analysis the planning figures stay
+1.5 mW for each fakeram_256x64 and 1.0 mW for each register file.
+
 Open items
 ----------
 
 The block is signed off: release 1.0 is run ``r22`` (``ce55ee3``),
-release 1.1 is run ``r26`` (``3e94b92``) and release 2.0 is run ``r37``
-(``6c7cb6d``), whose whole sign-offs with the release bars gave SIGNOFF
-PASS, with no open row.
+release 1.1 is run ``r26`` (``3e94b92``), release 2.0 is run ``r37``
+(``6c7cb6d``) and release 2.1 is run ``r50`` (``7498416``), whose whole
+sign-offs with the release bars gave SIGNOFF PASS, with no open row.
 Beside the sign-off, in releases 1.0 and 1.1 global route ends with one
 edge over capacity by one track (detailed routing is clean), and scan_clk's
 skew in shift mode keeps 6.7 ps to its 80 ps limit. Release 2.0's global

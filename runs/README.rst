@@ -405,3 +405,135 @@ decided something.
      - 0 (router and sign-off deck)
      - 81,005 cells after synthesis, 56.6% utilization, 83.7 mW
      - ``r37_release_2_0_6c7cb6d.rst``
+   * - r38
+     - ``6f1b276`` (scratch), ``r31``'s layout
+     - the slew difference between the flow and sign-off: both timers on
+       the same pins, ``--only electrical``
+     -
+     -
+     -
+     -
+     -
+     - cause: no slew behind a held port; repaired, 13 of 13
+     - ``r38_slew_difference.rst``
+   * - r39
+     - ``e19329a``, ``r37``'s layout
+     - power split of release 2.0 (no run of its own)
+     -
+     -
+     -
+     -
+     -
+     - 29.413 mW outside the memories
+     - ``r39_power_plan.rst``
+   * - r40
+     - scratch, gated synthesis
+     - to GDS; ``--only power,slack,electrical``
+     - +27.9 (sign-off)
+     - 0
+     - +7.8
+     - 0
+     -
+     - 25.493 mW; 93 slews over; SLVT 22.0%; 13,007 um2
+     - ``r40_release_2_1_layouts.rst``
+   * - r41
+     - scratch edits
+     - the flow's power recovery: stops at global route
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r40_release_2_1_layouts.rst``
+   * - r42
+     - scratch edits
+     - ``repair_timing -recover_power``; ECO round on wrong constants
+     -
+     -
+     -
+     -
+     -
+     - dropped
+     - ``r40_release_2_1_layouts.rst``
+   * - r43
+     - scratch edits
+     - SLVT to LVT by slack, no keep value
+     - +9.2 (sign-off)
+     - 0
+     - +12.5
+     - 0
+     -
+     - 25.322 mW; SLVT 8.3%; 13,009 um2
+     - ``r40_release_2_1_layouts.rst``
+   * - r44
+     - scratch edits
+     - held ports, gated leaves, sizes and SLVT by slack
+     - +24.4 (sign-off)
+     - 0
+     - -15.2 (func FF)
+     - 0
+     -
+     - 24.400 mW; SLVT 16.7%; 12,708 um2; own checks pass
+     - ``r40_release_2_1_layouts.rst``
+   * - r45
+     - scratch edits
+     - hold bound on the swaps, hold repaired again
+     - +29.8 (sign-off)
+     - 0
+     - +0.7
+     - 0
+     -
+     - 24.407 mW; SLVT 16.5%; 12,764 um2
+     - ``r40_release_2_1_layouts.rst``
+   * - r46
+     - ``8da5560``
+     - swap margin and hold bound 40 ps
+     - +26.7 (sign-off)
+     - 0
+     - +3.1
+     - 0
+     -
+     - 24.426 mW; SLVT 17.5%; 12,765 um2; DEF ``2d5e66e7...``
+     - ``r40_release_2_1_layouts.rst``
+   * - r47
+     - ``746c0b2``, ``r46``'s layout
+     - whole sign-off of release 2.1 with ``--record``, own checks
+     - +26.7 (sign-off)
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - clocks failed: clock slew 66.5 ps at TT on 27 pins; 16 own checks pass
+     - ``r47_release_2_1_record_run.rst``
+   * - r48
+     - scratch edits
+     - gates moved to their buffers' place, one drive up
+     -
+     -
+     -
+     - 0
+     -
+     - SLVT 19.0%; 12,838 um2
+     - ``r40_release_2_1_layouts.rst``
+   * - r49
+     - ``7498416``
+     - gates keep their buffer beyond 12 um; ``--only power,slack,electrical,placement``
+     - +19.4 (sign-off)
+     - 0
+     - +11.7
+     - 0
+     -
+     - 24.492 mW; SLVT 16.3%; 12,836 um2; DEF ``27ae492a...``
+     - ``r40_release_2_1_layouts.rst``
+   * - r50
+     - ``7498416``
+     - clean checkout, release 2.1 rebuilt, whole sign-off with ``--release``
+       (1 h 1 min), own checks, views: release 2.1, SIGNOFF PASS
+     - +19.4 func SS, +48.1 shift SS (sign-off)
+     - 0
+     - +11.7 (func FF)
+     - 0
+     - 0 (router and sign-off deck)
+     - 74,455 cells after synthesis, 12,836 um2, 78.7 mW (24.5 outside the memories)
+     - ``r50_release_2_1_7498416.rst``
