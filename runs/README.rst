@@ -504,7 +504,7 @@ decided something.
      - +3.1
      - 0
      - 0
-     - clocks failed: clock slew 66.5 ps at TT on 27 pins; 16 own checks pass
+     - clocks failed: clock slew 66.5 ps at TT on 27 pins; 14 own checks pass
      - ``r47_release_2_1_record_run.rst``
    * - r48
      - scratch edits

@@ -15,7 +15,7 @@ wrote release 2.1's 19 figures to ``runs/signoff.csv`` (committed in
 
 Every other check passed, the goals among them (non-memory power 24.426
 mW against 26.0, cell area 12,765.4 um2 against 12,855.2), and so did all
-16 own checks: clock trees at SS and FF in both modes, crossing arrivals,
+14 own checks: clock trees at SS and FF in both modes, crossing arrivals,
 the Vt check at 35% and at release 2.0's 17.9% (17.5%), scan trace and
 shift through the 16 chains, four-state from all X on the final netlist,
 the floorplan at 56%, equivalence of the final netlist with the patched

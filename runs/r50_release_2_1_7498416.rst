@@ -16,7 +16,7 @@ in the working checkout) and ran the whole sign-off and the own checks, in
 
 The record check compared the run with the rows of the record run ``r47``,
 which was made on ``r46``'s layout, and found every figure within 2% (a
-slack within 2% of the period). All 16 own checks passed:
+slack within 2% of the period). All 14 own checks passed:
 
 .. list-table::
    :header-rows: 1
