@@ -1,0 +1,2 @@
+# A line cut short
+/^spare_c1_buf_0,/s/,[^,]*,[^,]*$//
