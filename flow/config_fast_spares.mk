@@ -20,7 +20,17 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/post_global_place_spares.tcl
 # release 2.1's layout (runs record r51). The margin stays 10 ps above the
 # keep value, as in release 2.1. With sizes given back first, the SLVT share
 # came to 18.7% (r53), so SLVT goes back first here, with no hold bound
-# (17.9% without it in r54).
+# (17.9% with it in r54). Registers go back to drive 1 too, since the cell
+# area outside the spares came to 12,952.9 um2 in r56, over release 2.0's
+# 12,855.2 um2. For the same reason, the tie cells that held the clock
+# gates' test enables low go, since they have no load once those join
+# scan_en (621 cells, 27 um2). Taken out at the floorplan, they moved the
+# lookup pipe's S4 registers into the south end of a channel, and global
+# route overflowed there (r57 to r59), so they go after global route.
 export SLACK_SWAP_MARGIN = 64
 export SLACK_SWAP_KEEP = 54
+# Hold buffers go where their loads keep 40 ps of hold slack without them,
+# the hold bound of the giveback (hold_buffers_spares.tcl), since r60 still
+# had 12,925.5 um2 outside the spares.
+export HOLD_BUFFER_KEEP = 40
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/post_global_route_spares.tcl
