@@ -15,6 +15,8 @@ include tools/flow.mk
 include tools/eco.mk
 include tools/grade.mk
 include tools/grade_lp.mk
+include tools/grade_spares.mk
+include tools/eco_metal.mk
 -include protocol/model.mk
 
 .PHONY: all ci bench function early-signoff signoff picture picture-eco clean
@@ -30,10 +32,11 @@ function:
 	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 # What CI runs on every landing: release 1.0's checks, release 1.1's bench on
-# the patched copy, and release 2.1's bench at 833 ps and its layout up to the
-# early sign-off. Release 2.0's part (ci-fast) left CI to keep it near 20
-# minutes, since release 2.1 runs the same bench and checks on its own layout.
-ci: function eco-bench eco-patch-bad ci-flow ci-fast-lp
+# the patched copy, and release 2.2's bench at 833 ps and its layout up to the
+# early sign-off. Release 2.0's part (ci-fast) and release 2.1's (ci-fast-lp)
+# left CI to keep it near 20 minutes, since release 2.2 runs the same bench
+# and checks on its own layout.
+ci: function eco-bench eco-patch-bad ci-flow ci-fast-spares
 
 # Whole sign-off of the final layout, then the project's own checks. An own
 # check that fails counts as open only where signoff/pending lists its key.
