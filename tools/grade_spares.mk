@@ -124,8 +124,27 @@ signoff-fast-spares-trial: sp-trial sp-design
 	signoff run $(SP_TRIAL_CONFIG) -j 8 $(SIGNOFF_FLAGS) -D layout=build/fast_spares/trial --out $(SP_TRIAL_SIGNOFF_OUT); \
 	status=$$?; $(MAKE) --no-print-directory sp-trial-checks -o sp-trial || status=1; exit $$status
 
+# Slack at the rewired nets' loads, before (the base with its sign-off
+# extraction) and after (the trial with its own), at SS and FF in func mode
+.PHONY: sp-trial-slack
+sp-trial-slack: sp-trial
+	@for corner in SS FF; do \
+	  libs='$(SLOW_LIB_FILES)'; [ $$corner = FF ] && libs='$(FAST_LIB_FILES)'; \
+	  for layout in base trial; do \
+	    if [ $$layout = base ]; then odb=$(SP_ODB); spef=$(PROJECT_DIR)/$(SP_SIGNOFF_OUT)/parasitics/$$corner.spef; \
+	    else odb=$(SP_TRIAL_OUT)/6_final.odb; spef=$(PROJECT_DIR)/$(SP_TRIAL_SIGNOFF_OUT)/parasitics/$$corner.spef; fi; \
+	    echo "== $$layout"; \
+	    TRIAL_LIBS="$$libs" TRIAL_ODB=$$odb TRIAL_SDC=$(SP_FUNC_SDC) TRIAL_SPEF=$$spef TRIAL_EDITS=$(SP_TRIAL_EDITS) \
+	    TRIAL_CORNER=$$corner $(LAYPNR) -threads $(GRADE_THREADS) -exit $(PROJECT_DIR)/scripts/trial_slack.tcl \
+	      > $(SP_TRIAL_OUT)/slack_$${layout}_$$corner.log 2>&1 || { tail -5 $(SP_TRIAL_OUT)/slack_$${layout}_$$corner.log; exit 1; }; \
+	    grep "^trial slack" $(SP_TRIAL_OUT)/slack_$${layout}_$$corner.log; \
+	  done; \
+	done
+
 sp-trial-checks: sp-trial
 	@status=0; \
+	if $(MAKE) --no-print-directory sp-trial-slack -o sp-trial; then echo "PASS  trial slack report"; \
+	else echo "FAIL  trial slack report"; status=1; fi; \
 	for check in check-clock-tree check-crossing-skew check-scan-shift; do \
 	  if $(SP_MAKE) $(SP_TRIAL_CHECK_VARS) sp-layout-check CHECK=$$check; then echo "PASS  trial $$check"; \
 	  else echo "FAIL  trial $$check"; status=1; fi; \
