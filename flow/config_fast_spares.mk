@@ -2,7 +2,7 @@
 # the base layers
 
 include $(dir $(lastword $(MAKEFILE_LIST)))config_fast_lp.mk
-include $(FLOW_DIR)/spare_plan.mk
+include $(dir $(lastword $(MAKEFILE_LIST)))spare_plan.mk
 
 # Constraints
 export SDC_FILE = $(PROJECT_DIR)/build/fast_spares/holbeach_atc_fast_flow.sdc

@@ -67,8 +67,16 @@ UNITS = [
 WRAPPER = "u_core"
 NO_UNIT = ("no unit in name", "#d4d4d4")
 
+# Spare cells (PICTURE_SPARES=1) are drawn 1 um larger than they are, since a
+# group is a few microns wide and would not show at this scale.
+SPARES = os.environ.get("PICTURE_SPARES", "") == "1"
+if SPARES:
+    UNITS.insert(0, ("spare", "spare cells (enlarged)", "#ff00ff"))
+
 
 def unit_of(name, top_instances):
+    if SPARES and name.startswith("spare_"):
+        return 0
     parts = [re.sub(r"^g_\w+\[\d+\]\.", "", part) for part in name.split("/")]
     if len(parts) < 2:
         # The clock tree names a few cells after the flat register path
@@ -178,6 +186,8 @@ for name, instance in named:
         canvas.shapes(grey_layer).insert(box)
     else:
         unit_cells[unit] += 1
+        if SPARES and unit == 0:
+            box = box.enlarged(1000, 1000)
         canvas.shapes(unit_layers[unit]).insert(box)
 
 drawn_cells = grey_cells + sum(unit_cells)
