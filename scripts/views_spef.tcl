@@ -23,7 +23,11 @@ foreach line [split $report "\n"] {
     lappend failures "unannotated driver $name is not in the netlist"
     continue
   }
-  set net [get_nets -quiet -of_objects $driver]
+  # Spare gates' outputs have no net at all
+  set net ""
+  if {[get_ports -quiet $name] ne "" || [[sta::sta_to_db_pin $driver] getNet] ne "NULL"} {
+    set net [get_nets -quiet -of_objects $driver]
+  }
   set loads {}
   if {$net ne ""} {
     set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
