@@ -223,3 +223,74 @@ checks, or the layout run whose record in ``runs/`` gives the figure.
 The review also corrected the uncontended hit latency to 6 core cycles on
 port 0 and 8 on port 1. The testbench reports the largest hit latency seen as
 ``bench_max_hit_latency_cycles``, which must be at most 10.
+
+Spare cells of release 2.2
+--------------------------
+
+The plan's section on spare cells was reviewed the same way, against the
+requirements, release 2.1's layout scripts, settings and run records. Each
+finding below is carried by release 2.2's settings, checks or runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - S1
+     - Sign-off's cell area counts the spares, so release 2.1's area with 1%
+       of spares fails the 12,855.2 um2 goal.
+     - high
+     - The configuration's goal is 12,855.2 um2 plus the inventory's area
+       with its ties (319.59 um2). The cells outside the inventory, the
+       spares' clock leaves and ``scan_en`` buffers among them, stay at most
+       12,855.2 um2.
+     - Own check ``sp-check-spares`` with its ``outside_area`` bad case, and
+       the goal in the release run.
+   * - S2
+     - Release 2.1 kept only 30 ps of setup slack when it gave back sizes and
+       SLVT, and a metal-only fix can't resize a cell or change its Vt.
+     - high
+     - One spare gate with its wire at the grid pitch was measured on
+       release 2.1's layout (54 ps for the AO22 at 10.8 um, on average), and
+       the giveback keeps that much. SLVT goes back before sizes so that the
+       SLVT share stays within 17.9%.
+     - Runs ``r51`` (the measurement) and ``r52`` to ``r59`` (the layouts),
+       and the trial round's slack before and after its edits.
+   * - S3
+     - The channels between each way pair's SRAMs hold its S2 registers and
+       tag compare, and the nearest rows north of the SRAM band are about
+       44 um away.
+     - medium
+     - Each channel holds a group of the same mix, with two clk_core flops,
+       half way up and clear of the halos and mouths.
+     - Own check ``sp-check-spares`` (channel groups and their clocks), and
+       the trial round's channel edits.
+   * - S4
+     - clk_dev spare flops under the lookup ports, beside clk_core registers,
+       would make an unmeasured crossing for a later fix.
+     - medium
+     - Each spare flop takes the clock of most registers within 10.8 um, and
+       the second flop the next clock where it holds a tenth of them. A group
+       beside the security port holds a clk_sec flop.
+     - Own check ``sp-check-spares`` (each flop's clock against the registers
+       in its reach, a north group with both clocks) with its ``wrong_clock``
+       and ``one_domain`` bad cases, and the clock checks, which count the
+       spare flops.
+   * - S5
+     - A trial of buffers and inverter pairs alone can't fail on S2 to S4.
+     - medium
+     - The trial round cuts ties, puts a NAND2 and an inverter into a live
+       path in place of a buffer, and moves a spare flop's D to a live net,
+       in a channel, the north band and the centre, under the whole
+       sign-off with base layers kept.
+     - Trial round (``make signoff-fast-spares-trial``) and its record.
+   * - S6
+     - The kit has no 2:1 mux cell.
+     - low
+     - Each group has an AO22 and inverters for one.
+     - Own check ``sp-check-spares`` (the group mix) with its
+       ``missing_xor`` and ``mix_wrong`` bad cases.

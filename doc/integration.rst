@@ -481,13 +481,74 @@ of 1.5 and 1.0 mW each (14.0 mW), as ``sram_power.txt`` in the views lists
 for every instance. For the chip's IR analysis the planning figures stay
 1.5 mW for each fakeram_256x64 and 1.0 mW for each register file.
 
+Release 2.2, the same grade with spare cells
+--------------------------------------------
+
+Release 2.2 is release 2.1 laid out again with spare cells in its base
+layers, so that a logic fix found after the masks are made can be done in
+the metal and via layers alone. Function, periods, port budgets, outline,
+pins, pin order, abstract and supply pins are release 2.1's. ``make
+signoff-fast-spares`` and then ``make views-fast-spares`` build its views
+into ``build/fast_spares/views``, with the spare inventory beside them as
+``holbeach_atc_spares.csv``.
+
+The spares sit in 160 groups of the same 16 cells: two NAND2, two NOR2, an
+AOI22, an OAI22, an XOR2, an AO22, two INVx1, an INVx4, a BUFx2, two scan
+flops and a high and a low tie cell. 155 groups stand on a 10.8 um grid over
+the rows north of the SRAM band, one half way up each way pair's channel,
+and one beside the security port's clk_sec registers. The NAND2 and OAI22
+inputs sit on the group's high tie and every other input on its low tie, and
+every gate output is open. The spare flops are sinks of the clock tree,
+clocked like the registers within 10.8 um of them, and they sit on the scan
+chains with D on the low tie.
+
+A metal-only fix
+~~~~~~~~~~~~~~~~
+
+A fix is a list of pin moves, one ``INSTANCE/PIN NET`` per line, applied in
+order. A pin that leaves its tie or its net joins the named net, which is
+created when it does not exist, and ``-`` leaves a pin open. To put a spare
+gate into a live path, its input leaves the group's tie for the live net,
+its output drives a new net or the cut path's loads, and the old driver's
+output is left open (``OLD/Y -``). A cut NAND2 input with the other on the
+high tie is an inverter, and the AO22 with an inverter is a 2:1 mux. A spare
+flop is used by moving only its D pin from the low tie, so its clock and its
+place on the chain stay as they are. Take the flop nearest the logic from
+the inventory, whose clock column must match the clock of that logic, or
+the fix adds a crossing.
+
+The stage runs as
+
+.. code-block:: sh
+
+   make metal-eco METAL_ECO_START=build/fast_spares/flow/results/asap7/holbeach_atc/eco/6_final.odb \
+     METAL_ECO_SDC=build/fast_spares/flow/results/asap7/holbeach_atc/eco/6_1_fill.sdc \
+     METAL_ECO_EDITS=fix.edits METAL_ECO_OUT=build/fix METAL_ECO_THREADS=8 \
+     METAL_ECO_CONFIG=flow/config_fast_spares.mk
+
+It checks every line before it changes anything, rewires, reroutes only the
+touched nets (the router bridges antennas in metal, since no diode may be
+added), compares every cell with the start, fill included, and writes
+``6_final.odb``, DEF, netlist, SDC and GDS. The fix is then signed off
+against the base by a configuration like
+``signoff/holbeach_atc_fast_spares_trial.toml``, whose frozen table keeps
+``base_layers`` (the same cells in the same places), ports, pins, pin order
+and outline. The giveback after global route took size and Vt back only
+where a cell's output kept 54 ps of setup slack, the average cost of one
+spare gate with its wire at the grid pitch, so it left that room wherever
+it acted. Paths that had less before it still have less, and a fix on one
+of them must be timed before it is taken.
+
 Open items
 ----------
 
-The block is signed off: release 1.0 is run ``r22`` (``ce55ee3``),
-release 1.1 is run ``r26`` (``3e94b92``), release 2.0 is run ``r37``
-(``6c7cb6d``) and release 2.1 is run ``r50`` (``7498416``), whose whole
-sign-offs with the release bars gave SIGNOFF PASS, with no open row.
+Releases 1.0 to 2.1 are signed off: release 1.0 is run ``r22``
+(``ce55ee3``), release 1.1 is run ``r26`` (``3e94b92``), release 2.0 is run
+``r37`` (``6c7cb6d``) and release 2.1 is run ``r50`` (``7498416``), whose
+whole sign-offs with the release bars gave SIGNOFF PASS, with no open row.
+Release 2.2 is not signed off: clk_core's latest sink, way 3's tag RAM clock
+pin, arrives 0.3 ps after the 350 ps limit, and the trial metal-only round's
+whole sign-off did not finish (the README gives both).
 Beside the sign-off, in releases 1.0 and 1.1 global route ends with one
 edge over capacity by one track (detailed routing is clean), and scan_clk's
 skew in shift mode keeps 6.7 ps to its 80 ps limit. Release 2.0's global

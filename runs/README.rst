@@ -537,3 +537,85 @@ decided something.
      - 0 (router and sign-off deck)
      - 74,455 cells after synthesis, 12,836 um2, 78.7 mW (24.5 outside the memories)
      - ``r50_release_2_1_7498416.rst``
+   * - r51
+     - ``6575cd7``
+     - spare gate cost measured on ``r50``'s layout (48 nets, four pitches)
+     -
+     -
+     -
+     -
+     -
+     - 54 ps at 10.8 um (AO22 mean)
+     - ``r51_spare_plan.rst``
+   * - r52
+     - working tree before ``d752af2``
+     - release 2.2 layout, 16.2 um grid, keep 40 ps; ``--only timing,power``
+     - +28.3 (sign-off)
+     - 0
+     - +16.0
+     - 0
+     -
+     - SLVT 16.9%; 12,738 um2 outside 84 groups
+     - ``r52_release_2_2_layouts.rst``
+   * - r53 to r55
+     - working trees before ``d752af2``
+     - 10.8 um grid, keep 54 ps; SLVT back first; no hold bound on it
+     - +27.1 (r53, sign-off)
+     - 0
+     - +15.2 (r53)
+     - 0
+     -
+     - SLVT 18.7%, 17.9%, 17.7%
+     - ``r52_release_2_2_layouts.rst``
+   * - r56 to r59
+     - ``d752af2`` and working trees
+     - a group beside the security port; tie cells, registers, margin
+     -
+     -
+     -
+     - 0; 2; 2; 1
+     -
+     - r56: 12,953 um2 outside the spares
+     - ``r52_release_2_2_layouts.rst``
+   * - r60 to r63
+     - working trees up to ``308f429``
+     - ties after global route, registers, hold buffers out, SLVT once more
+     - +19.7 (r63, sign-off)
+     - 0
+     - +13.1 (r63, func FF)
+     - 0
+     -
+     - r63: SLVT 17.8%, 12,819.7 um2 outside the spares, DEF ``04703c33...``
+     - ``r52_release_2_2_layouts.rst``
+   * - r64
+     - ``aa3ea46`` to ``bed116b``
+     - whole sign-off of r63's layout with ``--record``, own checks
+     - +19.7 func SS, +43.8 shift SS (sign-off)
+     - 0
+     - +13.1 (func FF)
+     - 0
+     - 0 (router and sign-off deck)
+     - SIGNOFF PASS; clk_core latest sink 350.3 ps (own check, over 350)
+     - ``r64_release_2_2_record_run.rst``
+   * - r65
+     - ``b126eb3``
+     - clean checkout, release 2.2 rebuilt, whole sign-off with ``--release``
+     - +19.7 func SS (sign-off)
+     - 0
+     - +13.1 (func FF)
+     - 0
+     - 0 (router and sign-off deck)
+     - SIGNOFF FAIL: the mutant check could not read the RTL while memory ran
+       out beside ``r66``; DEF ``04703c33...`` as r63
+     - ``r65_release_2_2_b126eb3.rst``
+   * - r66
+     - ``b126eb3``
+     - trial metal-only round on r63's base, whole sign-off with base layers
+       kept, stopped 25 minutes in by the memory guard
+     - 50.0 at the rewired nets (SS)
+     - 0
+     - 43.5 at the rewired nets (FF)
+     - 0
+     - 0 (router and sign-off deck)
+     - 18 pin moves, 18 nets rerouted, no cell changed; frozen passed
+     - ``r66_release_2_2_trial_round.rst``
