@@ -619,3 +619,14 @@ decided something.
      - 0 (router and sign-off deck)
      - 18 pin moves, 18 nets rerouted, no cell changed; frozen passed
      - ``r66_release_2_2_trial_round.rst``
+   * - r67
+     - ``b126eb3``
+     - clean checkout, release 2.2 rebuilt, whole sign-off with ``--release``
+       (1 h 15 min to the verdict), own checks
+     - +19.7 func SS, +43.8 shift SS (sign-off)
+     - 0
+     - +13.1 (func FF)
+     - 0
+     - 0 (router and sign-off deck)
+     - SIGNOFF PASS, record 21 of 21; own clock check 350.3 ps (over 350)
+     - ``r67_release_2_2_b126eb3.rst``

@@ -65,6 +65,8 @@ corners, coverage, macros, power, routing, gatesim, ir and drc passed too.
 ``rtl``, ``mutants``, the constraints audit (``clocks``, ``sdc``,
 ``constrained``, ``exceptions``) and the goals were not reached, and the
 whole run was not repeated for want of time, so the trial has no verdict.
+A run of only ``rtl`` and ``mutants`` beside the second release run
+(``r67``) was stopped by the same guard three minutes in.
 The frozen check found no cell changed, added, moved or removed, fill
 included.
 
