@@ -34,3 +34,12 @@ export SLACK_SWAP_KEEP = 54
 # had 12,925.5 um2 outside the spares.
 export HOLD_BUFFER_KEEP = 40
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/post_global_route_spares.tcl
+
+# ECO round
+# Macro clock pins on leaves of at least BUFx16f, and a leaf of their own
+# where their leaf is over 15 um away (eco_macro_leaves.tcl): clk_core's
+# latest sink, way 3's tag RAM on a BUFx12 leaf, came to 350.3 ps at SS on
+# r63, over the 350 ps limit (runs record r68).
+export ECO_PRE_REPAIR_TCL = $(FLOW_DIR)/scripts/eco_repair_spares.tcl
+export MACRO_LEAF_CELL = BUFx16f_ASAP7_75t_SL
+export MACRO_LEAF_MAX_DISTANCE = 15
