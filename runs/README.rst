@@ -630,3 +630,25 @@ decided something.
      - 0 (router and sign-off deck)
      - SIGNOFF PASS, record 21 of 21; own clock check 350.3 ps (over 350)
      - ``r67_release_2_2_b126eb3.rst``
+   * - r68
+     - ``40469d1``
+     - ECO round only, on r63's base: macro clock leaves BUFx16f at least,
+       and a leaf of their own beyond 15 um (9 larger, 2 added)
+     - +44.8 (shift SDC, flow's extraction)
+     - 0
+     - +16.5 (shift SDC)
+     -
+     - 0 (router)
+     - 98,116 cells; clk_core latest sink 337.2 ps on the flow's extraction;
+       DEF ``6809a255...``
+     - ``r68_release_2_2_macro_clock_leaves.rst``
+   * - r69
+     - ``40469d1``
+     - whole sign-off of r68's layout with ``--record``, own checks
+     - +18.7 func SS, +43.7 shift SS (sign-off)
+     - 0
+     - +16.1 (func FF)
+     - 0
+     - 0 (router and sign-off deck)
+     - SIGNOFF PASS; all 17 own checks passed, clk_core latest sink 342.5 ps
+     - ``r69_release_2_2_record_run.rst``
