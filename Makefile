@@ -36,7 +36,32 @@ function:
 # early sign-off. Release 2.0's part (ci-fast) and release 2.1's (ci-fast-lp)
 # left CI to keep it near 20 minutes, since release 2.2 runs the same bench
 # and checks on its own layout.
-ci: function eco-bench eco-patch-bad ci-flow ci-fast-spares
+# Each part's output goes to the screen and to build/ci/PART.log; the run
+# ends with a line for each part and, for a part that failed, the lines of
+# its log that name a failure and its last lines, so that the end of CI's
+# output says which part failed and why.
+CI_PARTS := function eco-bench eco-patch-bad ci-flow ci-fast-spares
+CI_LOGS := build/ci
+
+ci:
+	@mkdir -p $(CI_LOGS); rm -f $(CI_LOGS)/*.log $(CI_LOGS)/*.status; \
+	for part in $(CI_PARTS); do \
+	  start=$$(date +%s); \
+	  { $(MAKE) --no-print-directory $$part; echo $$? > $(CI_LOGS)/$$part.status; } 2>&1 | tee $(CI_LOGS)/$$part.log; \
+	  echo "$$(( $$(date +%s) - start ))" >> $(CI_LOGS)/$$part.status; \
+	done; \
+	status=0; echo; echo "CI parts:"; \
+	for part in $(CI_PARTS); do \
+	  if [ "$$(head -n 1 $(CI_LOGS)/$$part.status 2>/dev/null)" = 0 ]; then result=PASS; else result=FAIL; status=1; fi; \
+	  printf "%-5s %-16s %5s s\n" $$result $$part "$$(sed -n 2p $(CI_LOGS)/$$part.status 2>/dev/null)"; \
+	done; \
+	for part in $(CI_PARTS); do \
+	  [ "$$(head -n 1 $(CI_LOGS)/$$part.status 2>/dev/null)" = 0 ] && continue; \
+	  echo; echo "== $$part failed; its failure lines:"; \
+	  grep -E "FAIL|[Ee]rror|\*\*\*|[Kk]illed|missed" $(CI_LOGS)/$$part.log | grep -v "^FAIL: .* (expected)" | tail -n 15; \
+	  echo "== the end of its log:"; tail -n 12 $(CI_LOGS)/$$part.log; \
+	done; \
+	exit $$status
 
 # Whole sign-off of the final layout, then the project's own checks. An own
 # check that fails counts as open only where signoff/pending lists its key.
