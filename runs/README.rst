@@ -652,3 +652,37 @@ decided something.
      - 0 (router and sign-off deck)
      - SIGNOFF PASS; all 17 own checks passed, clk_core latest sink 342.5 ps
      - ``r69_release_2_2_record_run.rst``
+   * - r70
+     - ``aca9d5c``
+     - trial metal-only round on r68's base, whole sign-off with base layers
+       kept, own checks
+     - 50.2 at the rewired nets (SS)
+     - 0
+     - 43.4 at the rewired nets (FF)
+     - 0
+     - 0 (router and sign-off deck)
+     - SIGNOFF FAIL on the record alone (no trial rows yet); frozen, goals and
+       the rest passed
+     - ``r70_release_2_2_trial_round.rst``
+   * - r71
+     - ``aca9d5c``
+     - clean checkout, release 2.2 rebuilt, whole sign-off with ``--release``,
+       own checks, views
+     - +18.7 func SS, +43.7 shift SS (sign-off)
+     - 0
+     - +16.1 (func FF)
+     - 0
+     - 0 (router and sign-off deck)
+     - SIGNOFF PASS, record 21 of 21; all 17 own checks passed; DEF
+       ``6809a255...`` as r68
+     - ``r71_release_2_2_aca9d5c.rst``
+   * - r72
+     - ``aca9d5c``
+     - r70's trial layout, whole sign-off with ``--record``, own checks
+     - 50.2 at the rewired nets (SS)
+     - 0
+     - 43.4 at the rewired nets (FF)
+     - 0
+     - 0 (router and sign-off deck)
+     - SIGNOFF PASS, 19 trial record rows written; frozen passed
+     - ``r70_release_2_2_trial_round.rst``

@@ -91,3 +91,22 @@ holbeach_atc_fast_spares,setup_slack_ns,0.01865
 holbeach_atc_fast_spares,synth_cells,74455
 holbeach_atc_fast_spares,timed_endpoints,58874
 holbeach_atc_fast_spares,wire_length_um,848449
+holbeach_atc_fast_spares_trial,bench_hit_latency_cycles,6
+holbeach_atc_fast_spares_trial,bench_lookup_rate_pct,100
+holbeach_atc_fast_spares_trial,bench_max_hit_latency_cycles,6
+holbeach_atc_fast_spares_trial,bench_mixed_bound_pct,86
+holbeach_atc_fast_spares_trial,bench_mixed_rate_pct,88
+holbeach_atc_fast_spares_trial,cell_area_um2,13140.9
+holbeach_atc_fast_spares_trial,core_area_um2,33732.4
+holbeach_atc_fast_spares_trial,die_area_um2,34578.7
+holbeach_atc_fast_spares_trial,excepted_endpoints,3404
+holbeach_atc_fast_spares_trial,exceptions,12
+holbeach_atc_fast_spares_trial,hold_slack_ns,0.016086
+holbeach_atc_fast_spares_trial,max_delays_ns,0.833
+holbeach_atc_fast_spares_trial,non_memory_power_mw,25.4923
+holbeach_atc_fast_spares_trial,period_ns,0.833
+holbeach_atc_fast_spares_trial,power_mw,79.7257
+holbeach_atc_fast_spares_trial,setup_slack_ns,0.01865
+holbeach_atc_fast_spares_trial,synth_cells,74455
+holbeach_atc_fast_spares_trial,timed_endpoints,58880
+holbeach_atc_fast_spares_trial,wire_length_um,848489
