@@ -492,6 +492,13 @@ signoff-fast-spares`` and then ``make views-fast-spares`` build its views
 into ``build/fast_spares/views``, with the spare inventory beside them as
 ``holbeach_atc_spares.csv``.
 
+Its latest clock arrivals at SS with late derates are 342.5 ps for clk_core
+(mean 322.7 ps), 348.0 ps for clk_dev and 309.1 ps for clk_sec, inside the
+budgets above; the SRAMs' and register files' clock pins hang on leaf
+buffers of at least BUFx16f, two of them on leaves of their own, since with
+the spare flops among its sinks the clk_core tree lands about 26 ps later
+than release 2.1's.
+
 The spares sit in 160 groups of the same 16 cells: two NAND2, two NOR2, an
 AOI22, an OAI22, an XOR2, an AO22, two INVx1, an INVx4, a BUFx2, two scan
 flops and a high and a low tie cell. 155 groups stand on a 10.8 um grid over
@@ -542,13 +549,14 @@ of them must be timed before it is taken.
 Open items
 ----------
 
-Releases 1.0 to 2.1 are signed off: release 1.0 is run ``r22``
+Releases 1.0 to 2.2 are signed off: release 1.0 is run ``r22``
 (``ce55ee3``), release 1.1 is run ``r26`` (``3e94b92``), release 2.0 is run
 ``r37`` (``6c7cb6d``) and release 2.1 is run ``r50`` (``7498416``), whose
 whole sign-offs with the release bars gave SIGNOFF PASS, with no open row.
-Release 2.2 is not signed off: clk_core's latest sink, way 3's tag RAM clock
-pin, arrives 0.3 ps after the 350 ps limit, and the trial metal-only round's
-whole sign-off did not finish (the README gives both).
+Release 2.2 is signed off too: run ``r71`` (``aca9d5c``, tagged ``v2.2``)
+gave SIGNOFF PASS with the release bars, with no open row, and its trial
+metal-only round passed its whole sign-off with the base layers kept
+(``r72``).
 Beside the sign-off, in releases 1.0 and 1.1 global route ends with one
 edge over capacity by one track (detailed routing is clean), and scan_clk's
 skew in shift mode keeps 6.7 ps to its 80 ps limit. Release 2.0's global
