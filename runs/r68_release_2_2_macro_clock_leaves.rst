@@ -12,9 +12,9 @@ The cause
 ---------
 
 Read on ``r63``'s DEF with sign-off's SS parasitics and the func
-constraints, in one timing session (``laypnr``, the script kept with the
-run's logs, not in the repository). The latest clk_core sinks, with their
-leaf buffers::
+constraints, in one timing session of the layout tool (an ad hoc script,
+not committed, so these estimates are not rebuilt by make). The latest
+clk_core sinks, with their leaf buffers::
 
   350.3 ps  way 3 tag RAM clk     clkbuf_leaf_292  BUFx12  31 sinks, 12.5 um from the pin
   349.7 ps  a flop on the same leaf
