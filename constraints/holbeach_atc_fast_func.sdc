@@ -105,8 +105,11 @@ set_output_delay {*}$sec_outside -min 0 $security_outputs
 
 # Resets
 set reset_inputs [get_ports {rst_core_n rst_dev_n rst_sec_n}]
-# The reset inputs are asynchronous and reach only the synchronizers, which
-# release them on their own clock. Assertion is bounded to one core period to
-# keep the wires short, and hold does not apply to an asynchronous input.
+# The reset inputs are asynchronous and reach only the D pins of the
+# synchronizers' first stages. Each synchronized reset is a register output
+# on its domain's clock, timed to every register that reads it like any other
+# path, so the whole domain takes it at one edge. The raw input is bounded to
+# one core period to keep its wires short, and hold does not apply to an
+# asynchronous input.
 set_max_delay 833 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs

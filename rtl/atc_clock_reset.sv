@@ -36,6 +36,8 @@ module atc_clock_reset (
   logic       sec_divided;
   logic       dev_rst_n;
   logic       sec_rst_n;
+  logic       dev_sync_rst;
+  logic       sec_sync_rst;
   logic       phase_check_armed;
 
   // Root clock
@@ -127,14 +129,21 @@ module atc_clock_reset (
   atc_reset_sync u_dev_sync (
     .clk        (clk_dev),
     .async_rst_n(dev_rst_n),
-    .sync_rst   (dev_rst)
+    .sync_rst   (dev_sync_rst)
   );
 
   atc_reset_sync u_sec_sync (
     .clk        (clk_sec),
     .async_rst_n(sec_rst_n),
-    .sync_rst   (sec_rst)
+    .sync_rst   (sec_sync_rst)
   );
+
+  // A core reset reaches the dev and sec domains from the core synchronizer,
+  // at their first edge after the core domain takes it, so that no port runs
+  // for long on a core in reset. Their own synchronizers still hold the
+  // release until their second edge after the core reset input rises.
+  assign dev_rst = dev_sync_rst | core_rst;
+  assign sec_rst = sec_sync_rst | core_rst;
 
   // Power-on level for the core, kept until the core reset releases
   assign power_on_rst = core_rst & (power_on_active | power_on_seen);

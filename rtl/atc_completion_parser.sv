@@ -22,6 +22,8 @@ module atc_completion_parser
   // Translation Completions to the core
   output logic                   tc_valid,
   input  logic                   tc_ready,
+  output logic                   rx_completion_valid,
+  output logic [TAG_W-1:0]       rx_completion_tag,
   output logic [TAG_W-1:0]       tc_tag,
   output logic [2:0]             tc_status,
   output logic [3:0]             tc_perms,
@@ -113,6 +115,18 @@ module atc_completion_parser
   always_ff @(posedge clk_core) begin
     if (rx_take) begin
       input_slot[input_write] <= incoming;
+    end
+  end
+
+  // Completions taken from the stream, for the completion timer
+  always_ff @(posedge clk_core) begin
+    if (core_rst) begin
+      rx_completion_valid <= 1'b0;
+    end else begin
+      rx_completion_valid <= rx_take & (incoming.kind == KIND_TRANSLATION_COMPLETION);
+    end
+    if (rx_take) begin
+      rx_completion_tag <= incoming.header[13:0];
     end
   end
 

@@ -76,6 +76,8 @@ module atc_core
   output logic [FUNC_W-1:0]    tr_func,
   output logic [VPAGE_W-1:0]   tr_page,
   output logic [STREAM_W-1:0]  tr_stream,
+  input  logic                 tx_request_valid,
+  input  logic [OST_INDEX_W-1:0] tx_request_index,
 
   // Invalidate Completions to the request builder
   output logic                 ic_valid,
@@ -87,6 +89,8 @@ module atc_core
   // Translation Completions from the completion parser
   input  logic                 tc_valid,
   output logic                 tc_ready,
+  input  logic                 rx_completion_valid,
+  input  logic [TAG_W-1:0]     rx_completion_tag,
   input  logic [TAG_W-1:0]     tc_tag,
   input  logic [2:0]           tc_status,
   input  logic [3:0]           tc_perms,
@@ -165,6 +169,7 @@ module atc_core
   logic                  fill_write_answer;
   logic                  fill_write_port;
   logic [SET_W-1:0]      fill_set;
+  logic [SET_W-1:0]      fill_read_set;
   logic [WAYS-1:0]       fill_write_way;
   logic [WAYS-1:0]       fill_clear_ways;
   logic [63:0]           fill_tag;
@@ -264,6 +269,8 @@ module atc_core
   logic [HANDLE_W-1:0]   inv_kill_handle;
 
   logic [HANDLE_W-1:0]   fill_handle;
+  logic [HANDLE_W-1:0]   fill_read_handle;
+  logic [WAYS-1:0]       fill_data_way;
   logic [TDI_W-1:0]      fill_tdi;
   logic [VPAGE_W-1:0]    fill_page;
   logic [VPAGE_W-1:0]    fill_mask;
@@ -275,8 +282,7 @@ module atc_core
   logic [WAYS-1:0]       fill_decision_way;
   logic [WAYS-1:0]       fill_decision_clear;
   logic                  fill_set_busy;
-  logic                  fill_busy;
-  logic                  fill_finish;
+  logic                  fill_owed;
   logic                  large_fill;
 
   logic                  inv_marking;
@@ -292,8 +298,6 @@ module atc_core
   logic                  alloc_ready;
   logic [OST_INDEX_W-1:0] alloc_index;
   logic                  alloc_valid;
-  logic                  alloc_deferred;
-  logic                  untracked_hit;
   logic [HANDLE_W-1:0]   alloc_handle;
   logic [TDI_W-1:0]      alloc_tdi;
   logic                  alloc_port;
@@ -337,8 +341,13 @@ module atc_core
   logic [5:0]            replay_write_address;
   logic [63:0]           replay_write_data;
 
-  logic                  ost_room;
-  logic                  replay_room;
+  logic [OST_INDEX_W:0]  held_count;
+  logic [6:0]            replay_words;
+  logic [1:0]            port0_buffered;
+  logic [1:0]            port1_buffered;
+  logic [2:0]            stage_lookups;
+  logic [3:0]            pending_lookups;
+  logic [7:0]            replay_demand;
   logic                  timeout_write;
   logic [15:0]           timeout_value;
   logic                  hit_event;
@@ -357,13 +366,23 @@ module atc_core
   logic status_ready_q;
   logic status_pool_empty_q;
 
+  // Words that the replay queue may have to take: its own, the held OST
+  // entries (see atc_miss_table), every lookup in the ports and in S1 to S4,
+  // and the four that the ports can still take before a closed decision
+  // reaches their ready: one dev edge already let through by the previous
+  // decision and one more while this one travels. Within 63, a miss always
+  // finds a word and an entry.
+  assign pending_lookups = 4'(port0_valid) + 4'(port0_buffered) + 4'(port1_valid) + 4'(port1_buffered)
+                         + 4'(s1_lookup | s1_replay) + 4'(stage_lookups[0]) + 4'(stage_lookups[1]) + 4'(stage_lookups[2]);
+  assign replay_demand = 8'(replay_words) + held_count + 8'(pending_lookups) + 8'd4;
+
   always_ff @(posedge clk_core) begin
     if (core_rst) begin
       accept_q <= 1'b0;
       status_ready_q <= 1'b0;
       status_pool_empty_q <= 1'b0;
     end else if (!dev_edge) begin
-      accept_q <= core_ready_q & ost_room & replay_room;
+      accept_q <= core_ready_q & (replay_demand <= 8'(REPLAY_DEPTH - 1));
       status_ready_q <= core_ready_q;
       status_pool_empty_q <= pool_empty_core;
     end
@@ -392,6 +411,7 @@ module atc_core
     .accept_enable   (accept_enable),
     .take            (take0),
     .port_valid      (port0_valid),
+    .port_buffered   (port0_buffered),
     .port_id         (port0_id),
     .port_pasid      (port0_pasid),
     .port_func       (port0_func),
@@ -424,6 +444,7 @@ module atc_core
     .accept_enable   (accept_enable),
     .take            (take1),
     .port_valid      (port1_valid),
+    .port_buffered   (port1_buffered),
     .port_id         (port1_id),
     .port_pasid      (port1_pasid),
     .port_func       (port1_func),
@@ -456,6 +477,7 @@ module atc_core
     .fill_clear_ways   (fill_clear_ways),
     .fill_tag          (fill_tag),
     .fill_read_valid   (fill_read_valid),
+    .fill_read_set     (fill_read_set),
     .sweep_forced      (sweep_forced),
     .sweep_valid       (sweep_valid),
     .sweep_set         (sweep_set),
@@ -579,11 +601,12 @@ module atc_core
     .kill_handle_retire  (kill_handle_retire),
     .kill_handle         (kill_handle),
     .fill_handle         (fill_handle),
+    .fill_read_handle    (fill_read_handle),
     .fill_tdi            (fill_tdi),
     .fill_page           (fill_page),
     .fill_mask           (fill_mask),
     .fill_set            (fill_set),
-    .fill_way            (fill_write_way),
+    .fill_way            (fill_data_way),
     .fill_translation    (fill_translation),
     .fill_rsp_id         (fill_rsp_id),
     .fill_rsp_page       (fill_rsp_page),
@@ -600,11 +623,9 @@ module atc_core
     .cam_key_page        (cam_key_page),
     .cam_hit             (cam_hit),
     .cam_index           (cam_index),
-    .untracked_hit       (untracked_hit),
     .alloc_ready         (alloc_ready),
     .alloc_index         (alloc_index),
     .alloc_valid         (alloc_valid),
-    .alloc_deferred      (alloc_deferred),
     .alloc_handle        (alloc_handle),
     .alloc_tdi           (alloc_tdi),
     .alloc_port          (alloc_port),
@@ -631,6 +652,7 @@ module atc_core
     .rsp1_page           (rsp1_page),
     .rsp1_status         (rsp1_status),
     .stage_valid         (stage_valid),
+    .stage_lookups       (stage_lookups),
     .stage_handle        (stage_handle),
     .hit_event           (hit_event),
     .miss_event          (miss_event)
@@ -722,7 +744,6 @@ module atc_core
     .alloc_ready          (alloc_ready),
     .alloc_index          (alloc_index),
     .alloc_valid          (alloc_valid),
-    .alloc_deferred       (alloc_deferred),
     .alloc_handle         (alloc_handle),
     .alloc_tdi            (alloc_tdi),
     .alloc_port           (alloc_port),
@@ -738,7 +759,6 @@ module atc_core
     .cam_key_page         (cam_key_page),
     .cam_hit              (cam_hit),
     .cam_index            (cam_index),
-    .untracked_hit        (untracked_hit),
     .head_index           (head_index),
     .head_resolved        (head_resolved),
     .head_replay          (head_replay),
@@ -774,6 +794,10 @@ module atc_core
     .binding_read_grant   (tr_read_grant),
     .binding_read_pasid   (read_pasid),
     .binding_read_func    (read_func),
+    .tx_request_valid     (tx_request_valid),
+    .tx_request_index     (tx_request_index),
+    .rx_completion_valid  (rx_completion_valid),
+    .rx_completion_tag    (rx_completion_tag),
     .tc_valid             (tc_valid),
     .tc_ready             (tc_ready),
     .tc_tag               (tc_tag),
@@ -793,6 +817,8 @@ module atc_core
     .ost_write_data       (ost_write_data),
     .fill_read_valid      (fill_read_valid),
     .grant_fill_read      (grant_fill_read),
+    .fill_read_set        (fill_read_set),
+    .fill_read_handle     (fill_read_handle),
     .fill_write_valid     (fill_write_valid),
     .fill_write_answer    (fill_write_answer),
     .fill_write_port      (fill_write_port),
@@ -803,6 +829,7 @@ module atc_core
     .fill_tag             (fill_tag),
     .fill_handle          (fill_handle),
     .fill_tdi             (fill_tdi),
+    .fill_data_way        (fill_data_way),
     .fill_page            (fill_page),
     .fill_mask            (fill_mask),
     .fill_translation     (fill_translation),
@@ -817,10 +844,9 @@ module atc_core
     .inv_page             (inv_page),
     .inv_mask             (inv_mask),
     .inv_high_ok          (inv_high_ok),
-    .fill_busy            (fill_busy),
-    .fill_finish          (fill_finish),
+    .fill_owed            (fill_owed),
     .large_fill           (large_fill),
-    .room                 (ost_room),
+    .held_count           (held_count),
     .drop_event           (completion_drop)
   );
 
@@ -870,7 +896,7 @@ module atc_core
     .replay_handle  (replay_handle),
     .replay_tdi     (replay_tdi),
     .grant_replay   (grant_replay),
-    .room           (replay_room)
+    .words          (replay_words)
   );
 
   atc_regfile_64x64 u_replay_ram (
@@ -916,8 +942,7 @@ module atc_core
     .kill_request    (inv_kill_request),
     .kill_handle     (inv_kill_handle),
     .kill_grant      (!retire_valid),
-    .fill_busy       (fill_busy),
-    .fill_finish     (fill_finish),
+    .fill_owed       (fill_owed),
     .large_fill      (large_fill),
     .inv_valid       (inv_valid),
     .inv_set         (inv_set),

@@ -51,8 +51,7 @@ module atc_invalidation_engine
   input  logic                 kill_grant,
 
   // Fills
-  input  logic                 fill_busy,
-  input  logic                 fill_finish,
+  input  logic                 fill_owed,
   input  logic                 large_fill,
 
   // Walk
@@ -113,7 +112,6 @@ module atc_invalidation_engine
   logic [FUNC_W-1:0]   found_func_q;
   logic [TDI_W-1:0]    found_tdi_q;
   logic [HANDLE_W-1:0] found_handle_q;
-  logic                fill_owed_q;
   logic [SET_W-1:0]    last_set_q;
   logic [3:0]          drain_q;
   logic [1:0]          port_done_q;
@@ -191,7 +189,7 @@ module atc_invalidation_engine
           end
         end
         FILL_WAIT: begin
-          if (!fill_owed_q | fill_finish) begin
+          if (!fill_owed) begin
             state_q <= WALK;
           end
         end
@@ -294,9 +292,6 @@ module atc_invalidation_engine
       found_func_q <= entry_func;
       found_tdi_q <= entry_tdi;
       found_handle_q <= entry_handle;
-    end
-    if (inv_marking) begin
-      fill_owed_q <= fill_busy;
     end
   end
 

@@ -64,6 +64,7 @@ module atc_lookup_pipe
 
   // Fill in progress
   input  logic [HANDLE_W-1:0]  fill_handle,
+  input  logic [HANDLE_W-1:0]  fill_read_handle,
   input  logic [TDI_W-1:0]     fill_tdi,
   input  logic [VPAGE_W-1:0]   fill_page,
   input  logic [VPAGE_W-1:0]   fill_mask,
@@ -89,13 +90,11 @@ module atc_lookup_pipe
   output logic [VPAGE_W-1:0]   cam_key_page,
   input  logic                 cam_hit,
   input  logic [OST_INDEX_W-1:0] cam_index,
-  input  logic                 untracked_hit,
 
   // Misses
   input  logic                 alloc_ready,
   input  logic [OST_INDEX_W-1:0] alloc_index,
   output logic                 alloc_valid,
-  output logic                 alloc_deferred,
   output logic [HANDLE_W-1:0]  alloc_handle,
   output logic [TDI_W-1:0]     alloc_tdi,
   output logic                 alloc_port,
@@ -128,6 +127,7 @@ module atc_lookup_pipe
 
   // Lookups in S2 to S4, for handle retirement
   output logic [2:0]           stage_valid,
+  output logic [2:0]           stage_lookups,
   output logic [HANDLE_W-1:0]  stage_handle [3],
 
   output logic                 hit_event,
@@ -214,7 +214,6 @@ module atc_lookup_pipe
   logic [1:0]            s4_size [WAYS];
   logic [PPAGE_W-1:0]    s4_word [WAYS];
   logic                  s4_cam_hit;
-  logic                  s4_untracked_hit;
   logic [OST_INDEX_W-1:0] s4_cam_index;
   logic                  s4_same_as_previous;
   logic                  s4_same_as_second;
@@ -386,7 +385,7 @@ module atc_lookup_pipe
       page_equal = ((page ^ reference_page) & ~(entry_mask | reference_mask)) == '0;
       way_present[way] = valid;
       if (s3_fill_read) begin
-        way_match[way] = valid & (handle == fill_handle) & page_equal;
+        way_match[way] = valid & (handle == fill_read_handle) & page_equal;
       end else if (s3_inv_read) begin
         way_match[way] = valid & inv_handles[handle] & inv_high_ok & page_equal;
       end else if (s3_sweep_read) begin
@@ -440,7 +439,6 @@ module atc_lookup_pipe
     s4_match <= way_match;
     s4_present <= way_present;
     s4_cam_hit <= cam_hit & s3_is_lookup;
-    s4_untracked_hit <= untracked_hit;
     s4_cam_index <= cam_index;
     s4_same_as_previous <= s3_same_key;
     s4_same_as_second <= s3_same_second;
@@ -550,7 +548,6 @@ module atc_lookup_pipe
   assign join_valid = miss & (join_previous | join_cam);
   assign join_index = join_previous ? recent_index : s4_cam_index;
   assign alloc_valid = miss & !join_previous & !join_cam;
-  assign alloc_deferred = s4_untracked_hit;
   assign alloc_handle = s4_handle;
   assign alloc_tdi = s4_tdi;
   assign alloc_port = s4_port;
@@ -717,6 +714,7 @@ module atc_lookup_pipe
 
   // Lookups in flight
   assign stage_valid = {s4_is_lookup, s3_is_lookup, s2_replay};
+  assign stage_lookups = {s4_is_lookup, s3_is_lookup, s2_is_lookup};
   assign stage_handle[0] = s2_handle;
   assign stage_handle[1] = s3_handle;
   assign stage_handle[2] = s4_handle;

@@ -31,6 +31,7 @@ module atc_lookup_port
   input  logic                 accept_enable,
   input  logic                 take,
   output logic                 port_valid,
+  output logic [1:0]           port_buffered,
   output logic [LKP_ID_W-1:0]  port_id,
   output logic [PASID_W-1:0]   port_pasid,
   output logic [FUNC_W-1:0]    port_func,
@@ -120,6 +121,7 @@ module atc_lookup_port
 
   assign req_ready = ready_q;
   assign port_valid = port_valid_q;
+  assign port_buffered = count_q;
   assign {port_id, port_pasid, port_func, port_page, port_access} = port_q;
 
   // Response register

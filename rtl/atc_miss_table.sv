@@ -1,16 +1,15 @@
-// Outstanding-request table, in-flight page CAM, requests and completions
+// Outstanding-request table, in-flight page table, requests and completions
 //
 // Each of the 128 entries keeps its status in flops (state, outcome, 7-bit
 // generation, the queue position of its last waiter, handle, TDI, owner and
-// age), and its page, IDE stream and owner's ID and access in the register
+// timer), and its page, IDE stream and owner's ID and access in the register
 // file. An entry is in flight from allocation until it resolves, and stays
-// resolved until its last waiter leaves the replay queue. Every resolution
-// advances the generation, so a completion for a discarded, timed-out or
-// reused entry fails the tag check.
-// Purges, rebindings and invalidations discard the matching entries in one
-// cycle. One completion at a time is checked and, when accepted, filled
-// through a read slot and a write slot, and the write slot answers the lookup
-// that allocated the entry.
+// resolved until its last waiter leaves the replay queue; once its request
+// has gone to the transmit queue it is then held until a completion with its
+// tag has been checked, so that a late completion never passes the tag check
+// of another request. Completions are checked one at a time and handed to two
+// fill contexts, each of which takes a read slot and a write slot, and the
+// write slot answers the lookup that allocated the entry.
 module atc_miss_table
   import atc_pkg::*;
 (
@@ -23,7 +22,6 @@ module atc_miss_table
   output logic                 alloc_ready,
   output logic [OST_INDEX_W-1:0] alloc_index,
   input  logic                 alloc_valid,
-  input  logic                 alloc_deferred,
   input  logic [HANDLE_W-1:0]  alloc_handle,
   input  logic [TDI_W-1:0]     alloc_tdi,
   input  logic                 alloc_port,
@@ -36,12 +34,11 @@ module atc_miss_table
   input  logic [OST_INDEX_W-1:0] join_index,
   input  logic [5:0]           enqueue_position,
 
-  // In-flight page CAM, searched in S3
+  // In-flight page table, searched in S3
   input  logic [HANDLE_W-1:0]  cam_key_handle,
   input  logic [VPAGE_W-1:0]   cam_key_page,
   output logic                 cam_hit,
   output logic [OST_INDEX_W-1:0] cam_index,
-  output logic                 untracked_hit,
 
   // Replay queue head
   input  logic [OST_INDEX_W-1:0] head_index,
@@ -90,6 +87,12 @@ module atc_miss_table
   input  logic [PASID_W-1:0]   binding_read_pasid,
   input  logic [FUNC_W-1:0]    binding_read_func,
 
+  // Transfers on the TLP streams, one cycle late
+  input  logic                 tx_request_valid,
+  input  logic [OST_INDEX_W-1:0] tx_request_index,
+  input  logic                 rx_completion_valid,
+  input  logic [TAG_W-1:0]     rx_completion_tag,
+
   // Translation Completions
   input  logic                 tc_valid,
   output logic                 tc_ready,
@@ -111,9 +114,18 @@ module atc_miss_table
   output logic [OST_INDEX_W-1:0] ost_write_address,
   output logic [63:0]          ost_write_data,
 
-  // Fill slots
+  // Fill read slot: set in S1, reference in S3, decision in S4
   output logic                 fill_read_valid,
   input  logic                 grant_fill_read,
+  output logic [SET_W-1:0]     fill_read_set,
+  output logic [HANDLE_W-1:0]  fill_read_handle,
+  output logic [VPAGE_W-1:0]   fill_page,
+  output logic [VPAGE_W-1:0]   fill_mask,
+  input  logic                 fill_decision_valid,
+  input  logic [WAYS-1:0]      fill_decision_way,
+  input  logic [WAYS-1:0]      fill_decision_clear,
+
+  // Fill write slot: tag in S1, translation in S2, answer in S4
   output logic                 fill_write_valid,
   output logic                 fill_write_answer,
   output logic                 fill_write_port,
@@ -124,15 +136,11 @@ module atc_miss_table
   output logic [63:0]          fill_tag,
   output logic [HANDLE_W-1:0]  fill_handle,
   output logic [TDI_W-1:0]     fill_tdi,
-  output logic [VPAGE_W-1:0]   fill_page,
-  output logic [VPAGE_W-1:0]   fill_mask,
+  output logic [WAYS-1:0]      fill_data_way,
   output logic [PPAGE_W-1:0]   fill_translation,
   output logic [LKP_ID_W-1:0]  fill_rsp_id,
   output logic [PPAGE_W-1:0]   fill_rsp_page,
   output logic [2:0]           fill_rsp_status,
-  input  logic                 fill_decision_valid,
-  input  logic [WAYS-1:0]      fill_decision_way,
-  input  logic [WAYS-1:0]      fill_decision_clear,
   input  logic                 fill_set_busy,
 
   // Invalidation
@@ -140,11 +148,10 @@ module atc_miss_table
   input  logic [VPAGE_W-1:0]   inv_page,
   input  logic [VPAGE_W-1:0]   inv_mask,
   input  logic                 inv_high_ok,
-  output logic                 fill_busy,
-  output logic                 fill_finish,
+  output logic                 fill_owed,
   output logic                 large_fill,
 
-  output logic                 room,
+  output logic [OST_INDEX_W:0] held_count,
   output logic                 drop_event
 );
 
@@ -155,6 +162,7 @@ module atc_miss_table
   localparam logic [2:0] ACCEPTED = 3'd3;
   localparam logic [2:0] RESOLVED = 3'd4;
   localparam logic [2:0] LAGGING = 3'd5;
+  localparam logic [2:0] HELD = 3'd6;
 
   // A resolved entry's outcome is the status its waiters are answered with,
   // and STATUS_OK means that they replay through the pipeline instead.
@@ -166,9 +174,12 @@ module atc_miss_table
   localparam int WORD_ID = 53;
   localparam int WORD_ACCESS = 61;
 
-  // Lookups that may still miss once a port stops accepting: two ports of
-  // port register and skid buffer, S2 to S4, and the port ready delay.
-  localparam int RESERVE = 16;
+  // Entry i and entry i + 64 share place i of the in-flight page table.
+  localparam int PLACES = OST_ENTRIES / 2;
+  localparam int PLACE_W = OST_INDEX_W - 1;
+
+  // Resolutions in one cycle: the completion check and the two fill contexts
+  localparam int RESOLVERS = 3;
 
   logic [2:0]             state_q [OST_ENTRIES];
   logic [2:0]             outcome_q [OST_ENTRIES];
@@ -181,6 +192,9 @@ module atc_miss_table
   logic                   owner_live_q [OST_ENTRIES];
   logic                   owner_answered_q [OST_ENTRIES];
   logic [1:0]             age_q [OST_ENTRIES];
+  logic [OST_ENTRIES-1:0] transmitted_q;
+  logic [OST_ENTRIES-1:0] received_q;
+  logic [OST_ENTRIES-1:0] owed_q;
 
   logic [OST_ENTRIES-1:0] free_vector;
   logic [OST_ENTRIES-1:0] unsent_vector;
@@ -188,6 +202,8 @@ module atc_miss_table
   logic [OST_ENTRIES-1:0] sent_vector;
   logic [OST_ENTRIES-1:0] resolved_vector;
   logic [OST_ENTRIES-1:0] lagging_vector;
+  logic [OST_ENTRIES-1:0] held_vector;
+  logic [OST_ENTRIES-1:0] timing_vector;
   logic [OST_ENTRIES-1:0] busy_vector;
 
   always_comb begin
@@ -197,8 +213,10 @@ module atc_miss_table
       sent_vector[entry] = state_q[entry] == SENT;
       resolved_vector[entry] = state_q[entry] == RESOLVED;
       lagging_vector[entry] = state_q[entry] == LAGGING;
+      held_vector[entry] = state_q[entry] == HELD;
       in_flight[entry] = (state_q[entry] == UNSENT) | (state_q[entry] == SENT) | (state_q[entry] == ACCEPTED);
-      busy_vector[entry] = !free_vector[entry] & (handle_q[entry] == query_handle);
+      timing_vector[entry] = sent_vector[entry] & transmitted_q[entry] & !received_q[entry];
+      busy_vector[entry] = !free_vector[entry] & !held_vector[entry] & (handle_q[entry] == query_handle);
     end
   end
 
@@ -217,14 +235,32 @@ module atc_miss_table
     end
   endfunction
 
-  // Single-entry events of the completion path
-  logic                   resolve_valid;
-  logic [OST_INDEX_W-1:0] resolve_index;
-  logic [2:0]             resolve_outcome;
-  logic                   resolve_answered;
+  // Lowest set bit at or above the start, else the lowest overall, as one
+  // search over the vector twice.
+  function automatic logic [OST_INDEX_W-1:0] first_after (input logic [OST_ENTRIES-1:0] vector,
+                                                          input logic [OST_ENTRIES-1:0] above);
+    logic [2*OST_ENTRIES-1:0] both;
+    logic [2*OST_ENTRIES-1:0] lowest;
+    both = {vector, vector & above};
+    lowest = both & (~both + 1'b1);
+    first_after = '0;
+    for (int entry = 0; entry < 2 * OST_ENTRIES; entry++) begin
+      if (lowest[entry]) begin
+        first_after = first_after | OST_INDEX_W'(entry);
+      end
+    end
+  endfunction
+
+  // Single-entry events
+  logic                   resolve_valid [RESOLVERS];
+  logic [OST_INDEX_W-1:0] resolve_index [RESOLVERS];
+  logic [2:0]             resolve_outcome [RESOLVERS];
+  logic                   resolve_answered [RESOLVERS];
   logic                   accept_valid;
+  logic                   release_valid;
   logic                   tr_sent;
   logic [OST_INDEX_W-1:0] tr_index_q;
+  logic [OST_INDEX_W-1:0] c_index_q;
 
   // Completion timeout
   logic [15:0]            timeout_q;
@@ -253,22 +289,13 @@ module atc_miss_table
     end
   end
 
-  // Entry status
-  logic [OST_INDEX_W-1:0] free_index_q;
-  logic                   free_any_q;
-  logic [7:0]             free_count_q;
-  logic                   freed;
-
   // Generations
   // The tag carries an entry's count plus a base that a core reset advances,
   // so that a completion of a request sent before the reset fails the tag
   // check. A retirement leaves the entry LAGGING, and its count catches up
-  // by one when the entry is next allocated, so one shared incrementer serves
-  // all 128 entries. A core reset keeps the lag.
+  // by one when the entry is next allocated. A core reset keeps the lag.
   logic                   reset_seen_q;
   logic [GEN_W-1:0]       gen_base_q;
-  logic [GEN_W-1:0]       alloc_gen;
-  logic                   alloc_lagging;
   logic                   pop_last;
 
   always_ff @(posedge clk) begin
@@ -280,8 +307,15 @@ module atc_miss_table
     end
   end
 
-  assign alloc_gen = gen_q[alloc_index] + 1'b1;
-  assign alloc_lagging = lagging_vector[alloc_index];
+  // Completions seen on the receive stream stop their entry's timer. A
+  // completion whose tag is not current for a sent entry is left to the
+  // check, which drops it.
+  logic [OST_INDEX_W-1:0] rx_index;
+  logic                   rx_current;
+
+  assign rx_index = rx_completion_tag[OST_INDEX_W-1:0];
+  assign rx_current = rx_completion_valid & sent_vector[rx_index]
+                    & (gen_q[rx_index] + gen_base_q == rx_completion_tag[TAG_W-1:OST_INDEX_W]);
 
   // Waiters leave in queue order, so the entry is left without waiters when
   // the queue position of its last joined waiter pops.
@@ -289,32 +323,48 @@ module atc_miss_table
 
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < OST_ENTRIES; entry++) begin
-      logic flight;
-      logic kill_by_tdi;
-      logic kill_by_handle;
-      logic single;
+      logic       flight;
+      logic       kill_by_tdi;
+      logic       kill_by_handle;
+      logic       single;
+      logic [2:0] single_outcome;
+      logic       single_answered;
+      logic       released;
+      logic       received_now;
       flight = in_flight[entry];
       kill_by_tdi = kill_tdi_valid & (tdi_q[entry] == kill_tdi) & flight;
       kill_by_handle = kill_handle_valid & (handle_q[entry] == kill_handle)
                      & (kill_handle_retire ? flight : ((state_q[entry] == UNSENT) | (state_q[entry] == SENT)));
-      single = resolve_valid & (resolve_index == OST_INDEX_W'(entry)) & flight;
+      single = 1'b0;
+      single_outcome = REPLAY;
+      single_answered = 1'b0;
+      for (int resolver = 0; resolver < RESOLVERS; resolver++) begin
+        if (resolve_valid[resolver] & (resolve_index[resolver] == OST_INDEX_W'(entry))) begin
+          single = flight;
+          single_outcome = resolve_outcome[resolver];
+          single_answered = resolve_answered[resolver];
+        end
+      end
+      released = release_valid & (c_index_q == OST_INDEX_W'(entry));
+      received_now = rx_current & (rx_index == OST_INDEX_W'(entry));
       if (rst) begin
         if (power_on_rst) begin
           state_q[entry] <= FREE;
           gen_q[entry] <= '0;
-        end else if ((state_q[entry] != RESOLVED) & (state_q[entry] != LAGGING)) begin
-          state_q[entry] <= FREE;
-        end else begin
+        end else if ((state_q[entry] == RESOLVED) | (state_q[entry] == LAGGING) | (state_q[entry] == HELD)) begin
           state_q[entry] <= LAGGING;
+        end else begin
+          state_q[entry] <= FREE;
         end
         waiting_q[entry] <= 1'b0;
         owner_answered_q[entry] <= 1'b0;
         owner_live_q[entry] <= 1'b0;
+        owed_q[entry] <= 1'b0;
       end else if (alloc_valid & (alloc_index == OST_INDEX_W'(entry))) begin
-        state_q[entry] <= alloc_deferred ? RESOLVED : UNSENT;
+        state_q[entry] <= UNSENT;
         outcome_q[entry] <= REPLAY;
-        if (alloc_lagging) begin
-          gen_q[entry] <= alloc_gen;
+        if (lagging_vector[entry]) begin
+          gen_q[entry] <= gen_q[entry] + 1'b1;
         end
         waiting_q[entry] <= 1'b1;
         last_q[entry] <= enqueue_position;
@@ -323,7 +373,9 @@ module atc_miss_table
         owner_port_q[entry] <= alloc_port;
         owner_live_q[entry] <= alloc_live;
         owner_answered_q[entry] <= 1'b0;
-        age_q[entry] <= 2'd0;
+        transmitted_q[entry] <= 1'b0;
+        received_q[entry] <= 1'b0;
+        owed_q[entry] <= 1'b0;
       end else begin
         if (kill_by_tdi | kill_by_handle | single) begin
           state_q[entry] <= RESOLVED;
@@ -332,24 +384,41 @@ module atc_miss_table
           end else if (kill_by_handle) begin
             outcome_q[entry] <= kill_handle_retire ? STATUS_REBOUND : REPLAY;
           end else begin
-            outcome_q[entry] <= resolve_outcome;
+            outcome_q[entry] <= single_outcome;
           end
-          if (single & !kill_by_tdi & !kill_by_handle & resolve_answered) begin
+          if (single & !kill_by_tdi & !kill_by_handle & single_answered) begin
             owner_answered_q[entry] <= 1'b1;
           end
-        end else if (accept_valid & (resolve_index == OST_INDEX_W'(entry)) & (state_q[entry] == SENT)) begin
+        end else if (accept_valid & (c_index_q == OST_INDEX_W'(entry)) & (state_q[entry] == SENT)) begin
           state_q[entry] <= ACCEPTED;
-        end else if (tick & (age_q[entry] == 2'd1) & ((state_q[entry] == UNSENT) | (state_q[entry] == SENT))) begin
+        end else if (tick & (age_q[entry] == 2'd1) & timing_vector[entry] & !received_now) begin
           state_q[entry] <= RESOLVED;
           outcome_q[entry] <= STATUS_TIMEOUT;
         end else if (tr_sent & (tr_index_q == OST_INDEX_W'(entry)) & (state_q[entry] == UNSENT)) begin
           state_q[entry] <= SENT;
         end else if ((state_q[entry] == RESOLVED) & !waiting_q[entry]) begin
+          state_q[entry] <= (owed_q[entry] & !released) ? HELD : LAGGING;
+        end else if ((state_q[entry] == HELD) & released) begin
           state_q[entry] <= LAGGING;
         end
-        if (tick & ((state_q[entry] == UNSENT) | (state_q[entry] == SENT)) & (age_q[entry] != 2'd2)) begin
+
+        // Request and completion transfers
+        if (tr_sent & (tr_index_q == OST_INDEX_W'(entry))) begin
+          owed_q[entry] <= 1'b1;
+        end else if (released) begin
+          owed_q[entry] <= 1'b0;
+        end
+        if (tx_request_valid & (tx_request_index == OST_INDEX_W'(entry)) & (state_q[entry] == SENT)) begin
+          transmitted_q[entry] <= 1'b1;
+          age_q[entry] <= 2'd0;
+        end else if (tick & timing_vector[entry] & !received_now & (age_q[entry] != 2'd2)) begin
           age_q[entry] <= age_q[entry] + 2'd1;
         end
+        if (received_now) begin
+          received_q[entry] <= 1'b1;
+        end
+
+        // Waiters
         if (join_valid & (join_index == OST_INDEX_W'(entry))) begin
           waiting_q[entry] <= 1'b1;
           last_q[entry] <= enqueue_position;
@@ -366,47 +435,57 @@ module atc_miss_table
     end
   end
 
-  // Entries free up at most one a cycle, because a resolved entry holds at
-  // least its owner as a waiter and waiters leave one at a time.
-  logic [OST_ENTRIES-1:0] freeing;
+  // Entries leave RESOLVED at most one a cycle, because a resolved entry
+  // holds at least its owner as a waiter and waiters leave one at a time.
+  // The held entries are counted for the replay queue's room: every entry in
+  // flight or resolved has a waiter in the queue, so while the queue's words
+  // and the held entries stay under 64, some place always has a free entry
+  // and no entry of it in flight, and a miss, replays included, always finds
+  // an entry.
+  logic [OST_ENTRIES-1:0] leaving;
+  logic                   held_enter;
+  logic                   held_exit;
 
   always_comb begin
     for (int entry = 0; entry < OST_ENTRIES; entry++) begin
-      freeing[entry] = (state_q[entry] == RESOLVED) & !waiting_q[entry];
+      leaving[entry] = resolved_vector[entry] & !waiting_q[entry];
     end
   end
 
-  assign freed = |freeing;
+  assign held_enter = (|(leaving & owed_q)) & !(release_valid & leaving[c_index_q]);
+  assign held_exit = release_valid & held_vector[c_index_q];
 
-  // Entries are allocated round-robin, the next free one after the last
-  // allocated, so that an index comes round only after 128 allocations and a
-  // tag only after 16,384. The next free entry is found for both outcomes of
-  // this cycle's S4, so that the late allocate decision only picks between
-  // two registers' inputs. Each search runs over the entries above the
-  // starting point and then over all of them, as one 256-bit lowest-one
-  // search, and both starting points come straight from registers.
-  logic [OST_ENTRIES-1:0] free_others;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_count <= '0;
+    end else begin
+      held_count <= held_count + {{OST_INDEX_W{1'b0}}, held_enter} - {{OST_INDEX_W{1'b0}}, held_exit};
+    end
+  end
+
+  // Allocation
+  // An entry is usable while it is free and its partner, which shares its
+  // place in the in-flight page table, is not in flight. Entries are taken
+  // round-robin, the next usable one after the last allocated. The next
+  // usable entry is found for both outcomes of this cycle's S4, so that the
+  // late allocate decision only picks between two registers' inputs, and
+  // both starting points come straight from registers.
+  logic [OST_ENTRIES-1:0] usable;
+  logic [OST_ENTRIES-1:0] usable_others;
+  logic [OST_ENTRIES-1:0] partner_flight;
+  logic [OST_INDEX_W-1:0] free_index_q;
+  logic                   free_any_q;
   logic [OST_INDEX_W-1:0] last_alloc_q;
   logic [OST_ENTRIES-1:0] above_next;
   logic [OST_ENTRIES-1:0] above_last;
 
-  function automatic logic [OST_INDEX_W-1:0] first_after (input logic [OST_ENTRIES-1:0] vector,
-                                                          input logic [OST_ENTRIES-1:0] above);
-    logic [2*OST_ENTRIES-1:0] both;
-    logic [2*OST_ENTRIES-1:0] lowest;
-    both = {vector, vector & above};
-    lowest = both & (~both + 1'b1);
-    first_after = '0;
-    for (int entry = 0; entry < 2 * OST_ENTRIES; entry++) begin
-      if (lowest[entry]) begin
-        first_after = first_after | OST_INDEX_W'(entry);
-      end
-    end
-  endfunction
+  assign partner_flight = {in_flight[PLACES-1:0], in_flight[OST_ENTRIES-1:PLACES]};
 
   always_comb begin
-    free_others = free_vector;
-    free_others[free_index_q] = 1'b0;
+    usable = free_vector & ~partner_flight;
+    usable_others = usable;
+    usable_others[free_index_q] = 1'b0;
+    usable_others[free_index_q ^ OST_INDEX_W'(PLACES)] = 1'b0;
     for (int entry = 0; entry < OST_ENTRIES; entry++) begin
       above_next[entry] = OST_INDEX_W'(entry) > free_index_q;
       above_last[entry] = OST_INDEX_W'(entry) > last_alloc_q;
@@ -417,14 +496,10 @@ module atc_miss_table
     if (rst) begin
       free_index_q <= '0;
       free_any_q <= 1'b1;
-      free_count_q <= 8'd128;
-      room <= 1'b0;
       last_alloc_q <= '1;
     end else begin
-      free_index_q <= alloc_valid ? first_after(free_others, above_next) : first_after(free_vector, above_last);
-      free_any_q <= alloc_valid ? (|free_others) : (|free_vector);
-      free_count_q <= free_count_q + {7'd0, freed} - {7'd0, alloc_valid};
-      room <= free_count_q >= 8'(RESERVE + 1);
+      free_index_q <= alloc_valid ? first_after(usable_others, above_next) : first_after(usable, above_last);
+      free_any_q <= alloc_valid ? (|usable_others) : (|usable);
       if (alloc_valid) begin
         last_alloc_q <= alloc_index;
       end
@@ -447,111 +522,42 @@ module atc_miss_table
   assign head_handle = handle_q[head_index];
   assign head_tdi = tdi_q[head_index];
 
-  // In-flight page CAM. An entry drops out in the cycle after its request
-  // leaves flight; a lookup that joins in that cycle finds the request
-  // resolved and follows its outcome.
-  logic [CAM_ENTRIES-1:0] cam_valid_q;
-  logic [HANDLE_W-1:0]    cam_handle_q [CAM_ENTRIES];
-  logic [VPAGE_W-1:0]     cam_page_q [CAM_ENTRIES];
-  logic [OST_INDEX_W-1:0] cam_entry_q [CAM_ENTRIES];
-  logic [CAM_ENTRIES-1:0] cam_live;
-  logic [CAM_ENTRIES-1:0] cam_match;
-  logic [CAM_ENTRIES-1:0] cam_free;
-  logic [3:0]             cam_slot_q;
-  logic                   cam_slot_any_q;
-
-  // Requests allocated while every place of the table was taken are marked
-  // untracked, with four bits of their page. A miss whose handle and page bits
-  // match an untracked request in flight may be a second miss on its page, so
-  // S4 defers it: its entry resolves at once without a request, and the
-  // lookup replays from the queue as a fresh miss.
-  logic [OST_ENTRIES-1:0] untracked_q;
-  logic [3:0]             hint_q [OST_ENTRIES];
-  logic [OST_ENTRIES-1:0] untracked_match;
-
-  always_comb begin
-    for (int entry = 0; entry < OST_ENTRIES; entry++) begin
-      untracked_match[entry] = in_flight[entry] & untracked_q[entry] & (handle_q[entry] == cam_key_handle)
-                             & (hint_q[entry] == cam_key_page[3:0]);
-    end
-  end
-
-  assign untracked_hit = |untracked_match;
+  // In-flight page table
+  // A place holds the handle and page of whichever of its two entries is in
+  // flight. The lookups in flight bound the requests in flight, and the
+  // replay queue holds 64, so every request has its place and a miss never
+  // finds its page in flight without finding it here.
+  logic [HANDLE_W-1:0]    cam_handle_q [PLACES];
+  logic [VPAGE_W-1:0]     cam_page_q [PLACES];
+  logic [PLACES-1:0]      cam_match;
+  logic [PLACES-1:0]      cam_upper;
 
   always_ff @(posedge clk) begin
     if (alloc_valid) begin
-      untracked_q[alloc_index] <= !cam_slot_any_q;
-      hint_q[alloc_index] <= alloc_page[3:0];
+      cam_handle_q[alloc_index[PLACE_W-1:0]] <= alloc_handle;
+      cam_page_q[alloc_index[PLACE_W-1:0]] <= alloc_page;
     end
   end
 
   always_comb begin
     cam_hit = 1'b0;
     cam_index = '0;
-    for (int slot = 0; slot < CAM_ENTRIES; slot++) begin
-      cam_live[slot] = cam_valid_q[slot] & in_flight[cam_entry_q[slot]];
-      cam_match[slot] = cam_valid_q[slot] & (cam_handle_q[slot] == cam_key_handle) & (cam_page_q[slot] == cam_key_page);
-      if (cam_match[slot]) begin
+    for (int place = 0; place < PLACES; place++) begin
+      cam_upper[place] = in_flight[place + PLACES];
+      cam_match[place] = (in_flight[place] | in_flight[place + PLACES])
+                       & (cam_handle_q[place] == cam_key_handle) & (cam_page_q[place] == cam_key_page);
+      if (cam_match[place]) begin
         cam_hit = 1'b1;
-        cam_index = cam_index | cam_entry_q[slot];
+        cam_index = cam_index | {cam_upper[place], PLACE_W'(place)};
       end
     end
   end
 
-  logic [CAM_ENTRIES-1:0] cam_free_others;
-  logic [3:0]             cam_first;
-  logic [3:0]             cam_first_other;
-
-  always_comb begin
-    cam_free = ~cam_live;
-    cam_free_others = cam_free;
-    cam_free_others[cam_slot_q] = 1'b0;
-    cam_first = '0;
-    cam_first_other = '0;
-    for (int slot = CAM_ENTRIES - 1; slot >= 0; slot--) begin
-      if (cam_free[slot]) begin
-        cam_first = 4'(slot);
-      end
-      if (cam_free_others[slot]) begin
-        cam_first_other = 4'(slot);
-      end
-    end
-  end
-
-  // Deferred misses send no request and take no place.
-  logic cam_insert;
-
-  assign cam_insert = alloc_valid & !alloc_deferred & cam_slot_any_q;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      cam_valid_q <= '0;
-      cam_slot_q <= '0;
-      cam_slot_any_q <= 1'b1;
-    end else begin
-      cam_valid_q <= cam_live;
-      if (cam_insert) begin
-        cam_valid_q[cam_slot_q] <= 1'b1;
-      end
-      if (cam_insert) begin
-        cam_slot_any_q <= |cam_free_others;
-        cam_slot_q <= cam_first_other;
-      end else begin
-        cam_slot_any_q <= |cam_free;
-        cam_slot_q <= cam_first;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (cam_insert) begin
-      cam_handle_q[cam_slot_q] <= alloc_handle;
-      cam_page_q[cam_slot_q] <= alloc_page;
-      cam_entry_q[cam_slot_q] <= alloc_index;
-    end
-  end
-
-  // Translation Requests, searched round-robin from the last one sent
+  // Translation Requests
+  // The next request is picked round-robin from the last one offered. Its
+  // register file word is read while the previous request is still offered
+  // and kept only if that offer ends in the same cycle, so a request can be
+  // offered every three cycles.
   typedef enum logic [1:0] {
     TR_IDLE,
     TR_READ,
@@ -561,21 +567,35 @@ module atc_miss_table
 
   tr_state_t              tr_state_q;
   logic [OST_INDEX_W-1:0] tr_last_q;
-  logic [OST_ENTRIES-1:0] tr_after_last;
-  logic [OST_INDEX_W-1:0] tr_pick;
+  logic                   tr_offering;
+  logic [OST_ENTRIES-1:0] tr_candidates;
+  logic [OST_ENTRIES-1:0] tr_after;
+  logic [OST_INDEX_W-1:0] tr_search;
+  logic                   tr_any;
+  logic                   tr_pick;
   logic                   tr_live;
+  logic                   tr_offer_done;
   logic                   completion_reads;
 
+  assign tr_offering = tr_state_q == TR_OFFER;
+
   always_comb begin
+    tr_candidates = unsent_vector;
+    if (tr_offering) begin
+      tr_candidates[tr_index_q] = 1'b0;
+    end
     for (int entry = 0; entry < OST_ENTRIES; entry++) begin
-      tr_after_last[entry] = unsent_vector[entry] & (OST_INDEX_W'(entry) > tr_last_q);
+      tr_after[entry] = OST_INDEX_W'(entry) > (tr_offering ? tr_index_q : tr_last_q);
     end
   end
 
-  assign tr_pick = (|tr_after_last) ? first_one(tr_after_last) : first_one(unsent_vector);
+  assign tr_search = first_after(tr_candidates, tr_after);
+  assign tr_any = |tr_candidates;
   assign tr_live = unsent_vector[tr_index_q];
-  assign tr_valid = (tr_state_q == TR_OFFER) & tr_live;
+  assign tr_valid = tr_offering & tr_live;
   assign tr_sent = tr_valid & tr_ready;
+  assign tr_offer_done = tr_offering & (!tr_live | tr_ready);
+  assign tr_pick = tr_any & !completion_reads & ((tr_state_q == TR_IDLE) | tr_offering);
   assign binding_read_valid = (tr_state_q == TR_BIND) & tr_live;
 
   always_ff @(posedge clk) begin
@@ -586,8 +606,8 @@ module atc_miss_table
     end else begin
       case (tr_state_q)
         TR_IDLE: begin
-          if ((|unsent_vector) & !completion_reads) begin
-            tr_index_q <= tr_pick;
+          if (tr_pick) begin
+            tr_index_q <= tr_search;
             tr_state_q <= TR_READ;
           end
         end
@@ -602,9 +622,14 @@ module atc_miss_table
           end
         end
         default: begin
-          if (!tr_live | tr_ready) begin
-            tr_state_q <= TR_IDLE;
+          if (tr_offer_done) begin
             tr_last_q <= tr_index_q;
+            if (tr_pick) begin
+              tr_index_q <= tr_search;
+              tr_state_q <= TR_READ;
+            end else begin
+              tr_state_q <= TR_IDLE;
+            end
           end
         end
       endcase
@@ -613,31 +638,29 @@ module atc_miss_table
 
   always_ff @(posedge clk) begin
     if (tr_state_q == TR_READ) begin
+      binding_read_handle <= handle_q[tr_index_q];
       tr_page <= ost_read_data[WORD_PAGE +: VPAGE_W];
       tr_stream <= ost_read_data[WORD_STREAM +: STREAM_W];
       tr_tag <= {gen_q[tr_index_q] + gen_base_q, tr_index_q};
-      binding_read_handle <= handle_q[tr_index_q];
     end
-    if ((tr_state_q == TR_BIND) & binding_read_grant) begin
+    if (binding_read_valid & binding_read_grant) begin
       tr_pasid <= binding_read_pasid;
       tr_func <= binding_read_func;
     end
   end
 
-  // Completions and fills
-  typedef enum logic [2:0] {
+  // Completion check
+  // A completion takes three cycles: the tag check and the register file
+  // read, the stream and status checks, and the translation. An accepted
+  // completion then waits for a free fill context.
+  typedef enum logic [1:0] {
     C_IDLE,
     C_CHECK,
     C_READ,
-    C_PREPARE,
-    C_FILL_READ,
-    C_FILL_WAIT,
-    C_FILL_WRITE,
-    C_ANSWER
+    C_PREPARE
   } c_state_t;
 
   c_state_t               c_state_q;
-  logic [OST_INDEX_W-1:0] c_index_q;
   logic [GEN_W-1:0]       c_gen_q;
   logic [2:0]             c_status_q;
   logic [3:0]             c_perms_q;
@@ -654,51 +677,94 @@ module atc_miss_table
   logic [LKP_ID_W-1:0]    c_owner_id_q;
   logic [2:0]             c_owner_access_q;
   logic                   c_dead_q;
-  logic [1:0]             c_size_q;
-  logic [1:0]             c_count_q;
-  logic [WAYS-1:0]        c_way_q;
-  logic [WAYS-1:0]        c_clear_q;
-  logic [VPAGE_W-1:0]     c_mask_q;
-  logic [PPAGE_W-1:0]     c_translation_q;
-  logic [PPAGE_W-1:0]     c_rsp_page_q;
-  logic [2:0]             c_rsp_status_q;
+  logic                   c_owed_q;
 
+  logic                   c_current;
   logic                   entry_matches;
-  logic                   accepted;
-  logic [VPAGE_W-1:0]     current_mask;
-  logic                   kill_now;
-  logic                   inv_drop_now;
+  logic                   c_kill_now;
+  logic                   c_inv_drop_now;
   logic                   stream_ok;
   logic                   run_ok;
   logic [PPAGE_W-1:0]     page_mask;
   logic [PPAGE_W-1:0]     held_mask;
   logic [PPAGE_W-1:0]     requested;
+  logic [PPAGE_W-1:0]     answer_page;
   logic [1:0]             held_size;
   logic                   owner_permitted;
+  logic                   handoff;
+  logic                   handoff_slot;
+  logic                   tc_take;
 
-  assign tc_ready = c_state_q == C_IDLE;
-  assign entry_matches = sent_vector[c_index_q] & (gen_q[c_index_q] + gen_base_q == c_gen_q);
-  assign accepted = (c_state_q == C_PREPARE) | (c_state_q == C_FILL_READ) | (c_state_q == C_FILL_WAIT) | (c_state_q == C_FILL_WRITE);
-  assign current_mask = (c_state_q == C_PREPARE) ? held_mask[VPAGE_W-1:0] : c_mask_q;
+  // Fill contexts
+  typedef enum logic [1:0] {
+    F_EMPTY,
+    F_READ,
+    F_WAIT,
+    F_WRITE
+  } f_state_t;
 
-  // Discards that reach the entry in this cycle. The handle and TDI are
-  // loaded at the end of C_CHECK, so these hold from C_READ on.
-  assign kill_now = (kill_tdi_valid & (kill_tdi == c_tdi_q))
-                  | (kill_handle_valid & (kill_handle == c_handle_q) & (kill_handle_retire | (c_state_q == C_READ)));
-  assign inv_drop_now = accepted & kill_handle_valid & !kill_handle_retire & (kill_handle == c_handle_q)
-                      & inv_high_ok & (((c_page_q ^ inv_page) & ~(current_mask | inv_mask)) == '0);
+  f_state_t               f_state_q [2];
+  logic [OST_INDEX_W-1:0] f_index_q [2];
+  logic [HANDLE_W-1:0]    f_handle_q [2];
+  logic [TDI_W-1:0]       f_tdi_q [2];
+  logic [VPAGE_W-1:0]     f_page_q [2];
+  logic [VPAGE_W-1:0]     f_mask_q [2];
+  logic [1:0]             f_size_q [2];
+  logic [3:0]             f_perms_q [2];
+  logic [PPAGE_W-1:0]     f_translation_q [2];
+  logic [PPAGE_W-1:0]     f_rsp_page_q [2];
+  logic [2:0]             f_rsp_status_q [2];
+  logic [LKP_ID_W-1:0]    f_rsp_id_q [2];
+  logic                   f_port_q [2];
+  logic [WAYS-1:0]        f_way_q [2];
+  logic [WAYS-1:0]        f_clear_q [2];
+  logic [1:0]             f_dead_q;
+  logic [1:0]             f_owed_q;
+  logic                   f_oldest_q;
+  logic [1:0]             f_busy;
+  logic [1:0]             f_kill_now;
+  logic [1:0]             f_inv_drop_now;
+  logic [1:0]             f_run_ok;
+  logic [1:0]             f_blocked;
+  logic [1:0]             f_read_here;
+  logic [1:0]             f_write_here;
+  logic                   read_pick;
+  logic                   write_pick;
+  logic                   read_s2_q;
+  logic                   read_s3_q;
+  logic                   read_s4_q;
+  logic                   read_context_s2_q;
+  logic                   read_context_s3_q;
+  logic                   read_context_s4_q;
+
+  assign c_current = gen_q[c_index_q] + gen_base_q == c_gen_q;
+  assign entry_matches = sent_vector[c_index_q] & c_current;
+  assign completion_reads = c_state_q == C_CHECK;
+
+  assign ost_read_enable = completion_reads | tr_pick;
+  assign ost_read_address = completion_reads ? c_index_q : tr_search;
+
+  // A completion releases the entry's tag when it is current, whether the
+  // entry is still waiting for it or has been resolved or held meanwhile.
+  assign release_valid = (c_state_q == C_CHECK) & c_current & owed_q[c_index_q];
+
+  // Discards that reach the completion in this cycle. The handle and TDI
+  // are loaded at the end of C_CHECK, so these hold from C_READ on. An
+  // invalidation discards only requests still in flight; an accepted fill is
+  // dropped when its range covers the page.
+  assign c_kill_now = (kill_tdi_valid & (kill_tdi == c_tdi_q))
+                    | (kill_handle_valid & (kill_handle == c_handle_q) & (kill_handle_retire | (c_state_q == C_READ)));
+  assign c_inv_drop_now = (c_state_q == C_PREPARE) & kill_handle_valid & !kill_handle_retire & (kill_handle == c_handle_q)
+                        & inv_high_ok & (((c_page_q ^ inv_page) & ~(held_mask[VPAGE_W-1:0] | inv_mask)) == '0);
   assign stream_ok = (ost_read_data[WORD_STREAM +: STREAM_W] == c_stream_q) & (c_substream_q == SUBSTREAM_COMPLETION)
                    & c_t_q & c_integrity_q;
   assign run_ok = tdi_run[c_tdi_q] & !(kill_tdi_valid & (kill_tdi == c_tdi_q));
-  assign completion_reads = c_state_q == C_CHECK;
-
-  assign ost_read_enable = completion_reads | ((tr_state_q == TR_IDLE) & (|unsent_vector));
-  assign ost_read_address = completion_reads ? c_index_q : tr_pick;
 
   // ATS page size: with S set, the ones from bit 12 up and the zero above them
   // are the offset within the page.
   assign page_mask = c_size_bit_q ? (c_addr_q ^ (c_addr_q + 1'b1)) : '0;
   assign requested = {{(PPAGE_W - VPAGE_W){1'b0}}, c_page_q};
+  assign answer_page = (c_addr_q & ~page_mask) | (requested & page_mask);
 
   always_comb begin
     held_size = SIZE_4K;
@@ -716,10 +782,18 @@ module atc_miss_table
                          & (!c_owner_access_q[ACCESS_EXEC] | c_perms_q[PERM_EXEC])
                          & (!c_owner_access_q[ACCESS_PRIV] | c_perms_q[PERM_PRIV]);
 
+  // An accepted completion goes to an empty context, the first one if both
+  // are empty.
+  assign handoff_slot = f_busy[0];
+  assign handoff = (c_state_q == C_PREPARE) & !c_dead_q & !c_kill_now & !c_inv_drop_now & !(&f_busy);
+  assign tc_ready = (c_state_q == C_IDLE) | handoff | ((c_state_q == C_PREPARE) & c_dead_q);
+  assign tc_take = tc_valid & tc_ready;
+
   always_comb begin
-    resolve_valid = 1'b0;
-    resolve_outcome = REPLAY;
-    resolve_answered = 1'b0;
+    resolve_valid[0] = 1'b0;
+    resolve_index[0] = c_index_q;
+    resolve_outcome[0] = REPLAY;
+    resolve_answered[0] = 1'b0;
     accept_valid = 1'b0;
     drop_event = 1'b0;
     case (c_state_q)
@@ -727,180 +801,285 @@ module atc_miss_table
         drop_event = !entry_matches;
       end
       C_READ: begin
-        if (!entry_matches | kill_now) begin
+        if (!entry_matches | c_kill_now) begin
           drop_event = 1'b1;
         end else if (!stream_ok | (c_status_q != CPL_SUCCESS)) begin
-          resolve_valid = 1'b1;
-          resolve_outcome = STATUS_COMPLETION_ERROR;
+          resolve_valid[0] = 1'b1;
+          resolve_outcome[0] = STATUS_COMPLETION_ERROR;
         end else if (!run_ok) begin
-          resolve_valid = 1'b1;
-          resolve_outcome = STATUS_NOT_RUN;
+          resolve_valid[0] = 1'b1;
+          resolve_outcome[0] = STATUS_NOT_RUN;
         end else if (!c_perms_q[PERM_READ] & !c_perms_q[PERM_WRITE]) begin
-          resolve_valid = 1'b1;
-          resolve_outcome = STATUS_NO_PERMISSION;
+          resolve_valid[0] = 1'b1;
+          resolve_outcome[0] = STATUS_NO_PERMISSION;
         end else begin
           accept_valid = 1'b1;
         end
       end
-      C_PREPARE, C_FILL_READ, C_FILL_WAIT, C_FILL_WRITE: begin
-        if (!c_dead_q & inv_drop_now) begin
-          resolve_valid = 1'b1;
-          resolve_outcome = REPLAY;
-        end else if ((c_state_q == C_FILL_WRITE) & grant_fill_write) begin
-          resolve_valid = 1'b1;
-          resolve_outcome = REPLAY;
-          resolve_answered = fill_write_answer;
+      C_PREPARE: begin
+        if (!c_dead_q & c_inv_drop_now) begin
+          resolve_valid[0] = 1'b1;
+          resolve_outcome[0] = REPLAY;
         end
       end
       default: begin
       end
     endcase
   end
-
-  assign resolve_index = c_index_q;
-
-  // The write slot goes ahead only while the entry is still accepted, its
-  // TDI in RUN and its handle bound, none of which may change in this cycle.
-  assign fill_read_valid = (c_state_q == C_FILL_READ) & !c_dead_q;
-  assign fill_write_valid = (c_state_q == C_FILL_WRITE) & !c_dead_q & !kill_now & run_ok & !inv_marking & !fill_set_busy;
-  assign fill_write_answer = owner_live_q[c_index_q];
-  assign fill_write_port = c_owner_port_q;
-  assign fill_set = c_page_q[SET_W-1:0];
-  assign fill_write_way = c_way_q;
-  assign fill_clear_ways = c_clear_q;
-  assign fill_tag = {5'd0, c_perms_q, c_size_q, tdi_epoch[c_tdi_q], c_tdi_q, c_handle_q, c_page_q[VPAGE_W-1:SET_W], 1'b1};
-  assign fill_handle = c_handle_q;
-  assign fill_tdi = c_tdi_q;
-  assign fill_page = c_page_q;
-  assign fill_mask = c_mask_q;
-  assign fill_translation = c_translation_q;
-  assign fill_rsp_id = c_owner_id_q;
-  assign fill_rsp_page = c_rsp_page_q;
-  assign fill_rsp_status = c_rsp_status_q;
-  assign fill_busy = c_state_q != C_IDLE;
-  assign large_fill = grant_fill_write & (c_size_q != SIZE_4K);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       c_state_q <= C_IDLE;
       c_dead_q <= 1'b0;
-      c_count_q <= '0;
-      fill_finish <= 1'b0;
+      c_owed_q <= 1'b0;
     end else begin
-      fill_finish <= 1'b0;
-      if (!accepted) begin
+      if (c_state_q != C_PREPARE) begin
         c_dead_q <= 1'b0;
-      end else if (kill_now | inv_drop_now) begin
+      end else if (c_kill_now | c_inv_drop_now) begin
         c_dead_q <= 1'b1;
       end
       case (c_state_q)
         C_IDLE: begin
-          if (tc_valid) begin
+          if (tc_take) begin
             c_state_q <= C_CHECK;
           end
         end
         C_CHECK: begin
-          if (!entry_matches) begin
-            c_state_q <= C_IDLE;
-            fill_finish <= 1'b1;
-          end else begin
-            c_state_q <= C_READ;
-          end
+          c_state_q <= entry_matches ? C_READ : C_IDLE;
         end
         C_READ: begin
-          if (accept_valid) begin
-            c_state_q <= C_PREPARE;
-          end else begin
-            c_state_q <= C_IDLE;
-            fill_finish <= 1'b1;
-          end
-        end
-        C_PREPARE: begin
-          c_state_q <= C_FILL_READ;
-        end
-        C_FILL_READ: begin
-          if (c_dead_q) begin
-            c_state_q <= C_IDLE;
-            fill_finish <= 1'b1;
-          end else if (grant_fill_read) begin
-            c_state_q <= C_FILL_WAIT;
-          end
-        end
-        C_FILL_WAIT: begin
-          if (fill_decision_valid) begin
-            c_state_q <= C_FILL_WRITE;
-          end
-        end
-        C_FILL_WRITE: begin
-          if (c_dead_q | inv_drop_now) begin
-            c_state_q <= C_IDLE;
-            fill_finish <= 1'b1;
-          end else if (grant_fill_write) begin
-            c_state_q <= C_ANSWER;
-            c_count_q <= 2'd2;
-          end
+          c_state_q <= accept_valid ? C_PREPARE : C_IDLE;
         end
         default: begin
-          c_count_q <= c_count_q - 2'd1;
-          if (c_count_q == 2'd0) begin
+          if (tc_take) begin
+            c_state_q <= C_CHECK;
+          end else if (handoff | c_dead_q | c_kill_now | c_inv_drop_now) begin
             c_state_q <= C_IDLE;
-            fill_finish <= 1'b1;
           end
         end
       endcase
+      if (tc_take | (c_state_q == C_IDLE)) begin
+        c_owed_q <= 1'b0;
+      end else if (inv_marking) begin
+        c_owed_q <= 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    case (c_state_q)
-      C_IDLE: begin
-        c_index_q <= tc_tag[OST_INDEX_W-1:0];
-        c_gen_q <= tc_tag[TAG_W-1:OST_INDEX_W];
-        c_status_q <= tc_status;
-        c_perms_q <= tc_perms;
-        c_size_bit_q <= tc_size_bit;
-        c_addr_q <= tc_addr;
-        c_stream_q <= tc_stream;
-        c_substream_q <= tc_substream;
-        c_t_q <= tc_t;
-        c_integrity_q <= tc_integrity_ok;
-        c_mask_q <= '0;
-      end
-      C_CHECK: begin
-        c_handle_q <= handle_q[c_index_q];
-        c_tdi_q <= tdi_q[c_index_q];
-        c_owner_port_q <= owner_port_q[c_index_q];
-      end
-      C_READ: begin
-        c_page_q <= ost_read_data[WORD_PAGE +: VPAGE_W];
-        c_owner_id_q <= ost_read_data[WORD_ID +: LKP_ID_W];
-        c_owner_access_q <= ost_read_data[WORD_ACCESS +: 3];
-      end
-      C_PREPARE: begin
-        c_size_q <= held_size;
-        c_mask_q <= held_mask[VPAGE_W-1:0];
-        c_translation_q <= ((c_addr_q & ~page_mask) | (requested & page_mask)) & ~held_mask;
-        c_rsp_page_q <= owner_permitted ? ((c_addr_q & ~page_mask) | (requested & page_mask)) : '0;
-        c_rsp_status_q <= owner_permitted ? STATUS_OK : STATUS_NO_PERMISSION;
-      end
-      C_FILL_WAIT: begin
-        c_way_q <= fill_decision_way;
-        c_clear_q <= fill_decision_clear;
-      end
-      default: begin
-      end
-    endcase
+    if (tc_take) begin
+      c_index_q <= tc_tag[OST_INDEX_W-1:0];
+      c_gen_q <= tc_tag[TAG_W-1:OST_INDEX_W];
+      c_status_q <= tc_status;
+      c_perms_q <= tc_perms;
+      c_size_bit_q <= tc_size_bit;
+      c_addr_q <= tc_addr;
+      c_stream_q <= tc_stream;
+      c_substream_q <= tc_substream;
+      c_t_q <= tc_t;
+      c_integrity_q <= tc_integrity_ok;
+    end
+    if (c_state_q == C_CHECK) begin
+      c_handle_q <= handle_q[c_index_q];
+      c_tdi_q <= tdi_q[c_index_q];
+      c_owner_port_q <= owner_port_q[c_index_q];
+    end
+    if (c_state_q == C_READ) begin
+      c_page_q <= ost_read_data[WORD_PAGE +: VPAGE_W];
+      c_owner_id_q <= ost_read_data[WORD_ID +: LKP_ID_W];
+      c_owner_access_q <= ost_read_data[WORD_ACCESS +: 3];
+    end
   end
 
+  // Fill contexts
+  // Each context reads its set, then writes it. Two fills of one set go in
+  // order: the younger reads only after the older has written, so that its
+  // way choice sees the older's entry.
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      f_busy[slot] = f_state_q[slot] != F_EMPTY;
+      f_kill_now[slot] = (kill_tdi_valid & (kill_tdi == f_tdi_q[slot]))
+                       | (kill_handle_valid & kill_handle_retire & (kill_handle == f_handle_q[slot]));
+      f_inv_drop_now[slot] = f_busy[slot] & kill_handle_valid & !kill_handle_retire & (kill_handle == f_handle_q[slot])
+                           & inv_high_ok & (((f_page_q[slot] ^ inv_page) & ~(f_mask_q[slot] | inv_mask)) == '0);
+      f_run_ok[slot] = tdi_run[f_tdi_q[slot]] & !(kill_tdi_valid & (kill_tdi == f_tdi_q[slot]));
+    end
+    f_blocked[0] = f_busy[1] & f_oldest_q & (f_page_q[1][SET_W-1:0] == f_page_q[0][SET_W-1:0]);
+    f_blocked[1] = f_busy[0] & !f_oldest_q & (f_page_q[0][SET_W-1:0] == f_page_q[1][SET_W-1:0]);
+  end
+
+  // The older context goes first to each slot; the choice rests on
+  // registers alone, ahead of the slot arbiter.
+  assign read_pick = (f_state_q[f_oldest_q] == F_READ) ? f_oldest_q : !f_oldest_q;
+  assign write_pick = (f_state_q[f_oldest_q] == F_WRITE) ? f_oldest_q : !f_oldest_q;
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      f_read_here[slot] = grant_fill_read & (read_pick == slot[0]);
+      f_write_here[slot] = grant_fill_write & (write_pick == slot[0]);
+    end
+  end
+
+  assign fill_read_valid = (f_state_q[read_pick] == F_READ) & !f_dead_q[read_pick] & !f_blocked[read_pick];
+  assign fill_read_set = f_page_q[read_pick][SET_W-1:0];
+
+  assign fill_write_valid = (f_state_q[write_pick] == F_WRITE) & !f_dead_q[write_pick] & !f_kill_now[write_pick]
+                          & !f_inv_drop_now[write_pick] & f_run_ok[write_pick] & !inv_marking & !fill_set_busy;
+  assign fill_write_answer = owner_live_q[f_index_q[write_pick]];
+  assign fill_write_port = f_port_q[write_pick];
+  assign fill_set = f_page_q[write_pick][SET_W-1:0];
+  assign fill_write_way = f_way_q[write_pick];
+  assign fill_clear_ways = f_clear_q[write_pick];
+  assign fill_tag = {5'd0, f_perms_q[write_pick], f_size_q[write_pick], tdi_epoch[f_tdi_q[write_pick]], f_tdi_q[write_pick],
+                     f_handle_q[write_pick], f_page_q[write_pick][VPAGE_W-1:SET_W], 1'b1};
+  assign fill_handle = f_handle_q[write_pick];
+  assign fill_tdi = f_tdi_q[write_pick];
+  assign large_fill = grant_fill_write & (f_size_q[write_pick] != SIZE_4K);
+  assign fill_owed = c_owed_q | (|f_owed_q);
+
+  // The read slot's reference in S3, from the context that took it
+  assign fill_read_handle = f_handle_q[read_context_s3_q];
+  assign fill_page = f_page_q[read_context_s3_q];
+  assign fill_mask = f_mask_q[read_context_s3_q];
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      resolve_valid[slot + 1] = 1'b0;
+      resolve_index[slot + 1] = f_index_q[slot];
+      resolve_outcome[slot + 1] = REPLAY;
+      resolve_answered[slot + 1] = 1'b0;
+      if (!f_dead_q[slot] & f_inv_drop_now[slot]) begin
+        resolve_valid[slot + 1] = 1'b1;
+      end else if (f_write_here[slot]) begin
+        resolve_valid[slot + 1] = 1'b1;
+        resolve_answered[slot + 1] = fill_write_answer;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_s2_q <= 1'b0;
+      read_s3_q <= 1'b0;
+      read_s4_q <= 1'b0;
+      f_oldest_q <= 1'b0;
+      for (int slot = 0; slot < 2; slot++) begin
+        f_state_q[slot] <= F_EMPTY;
+        f_dead_q[slot] <= 1'b0;
+        f_owed_q[slot] <= 1'b0;
+      end
+    end else begin
+      read_s2_q <= grant_fill_read;
+      read_s3_q <= read_s2_q;
+      read_s4_q <= read_s3_q;
+      if (handoff) begin
+        f_oldest_q <= f_busy[!handoff_slot] ? !handoff_slot : handoff_slot;
+      end
+      for (int slot = 0; slot < 2; slot++) begin
+        if (handoff & (handoff_slot == slot[0])) begin
+          f_state_q[slot] <= F_READ;
+          f_dead_q[slot] <= 1'b0;
+          f_owed_q[slot] <= c_owed_q | inv_marking;
+        end else begin
+          if (f_kill_now[slot] | f_inv_drop_now[slot]) begin
+            f_dead_q[slot] <= 1'b1;
+          end
+          case (f_state_q[slot])
+            F_READ: begin
+              if (f_dead_q[slot]) begin
+                f_state_q[slot] <= F_EMPTY;
+              end else if (f_read_here[slot]) begin
+                f_state_q[slot] <= F_WAIT;
+              end
+            end
+            F_WAIT: begin
+              if (fill_decision_valid & (read_context_s4_q == slot[0])) begin
+                f_state_q[slot] <= f_dead_q[slot] ? F_EMPTY : F_WRITE;
+              end
+            end
+            F_WRITE: begin
+              if (f_dead_q[slot] | f_inv_drop_now[slot] | f_write_here[slot]) begin
+                f_state_q[slot] <= F_EMPTY;
+              end
+            end
+            default: begin
+            end
+          endcase
+          if (!f_busy[slot]) begin
+            f_owed_q[slot] <= 1'b0;
+          end else if (inv_marking) begin
+            f_owed_q[slot] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant_fill_read) begin
+      read_context_s2_q <= read_pick;
+    end
+    read_context_s3_q <= read_context_s2_q;
+    read_context_s4_q <= read_context_s3_q;
+    for (int slot = 0; slot < 2; slot++) begin
+      if (handoff & (handoff_slot == slot[0])) begin
+        f_index_q[slot] <= c_index_q;
+        f_handle_q[slot] <= c_handle_q;
+        f_tdi_q[slot] <= c_tdi_q;
+        f_page_q[slot] <= c_page_q;
+        f_mask_q[slot] <= held_mask[VPAGE_W-1:0];
+        f_size_q[slot] <= held_size;
+        f_perms_q[slot] <= c_perms_q;
+        f_translation_q[slot] <= answer_page & ~held_mask;
+        f_rsp_page_q[slot] <= owner_permitted ? answer_page : '0;
+        f_rsp_status_q[slot] <= owner_permitted ? STATUS_OK : STATUS_NO_PERMISSION;
+        f_rsp_id_q[slot] <= c_owner_id_q;
+        f_port_q[slot] <= c_owner_port_q;
+      end
+      if (fill_decision_valid & (read_context_s4_q == slot[0])) begin
+        f_way_q[slot] <= fill_decision_way;
+        f_clear_q[slot] <= fill_decision_clear;
+      end
+    end
+  end
+
+  // The write slot's translation for S2 and answer for S4
+  logic [LKP_ID_W-1:0]    answer_id_q [3];
+  logic [PPAGE_W-1:0]     answer_page_q [3];
+  logic [2:0]             answer_status_q [3];
+
+  always_ff @(posedge clk) begin
+    if (grant_fill_write) begin
+      fill_data_way <= f_way_q[write_pick];
+      fill_translation <= f_translation_q[write_pick];
+      answer_id_q[0] <= f_rsp_id_q[write_pick];
+      answer_page_q[0] <= f_rsp_page_q[write_pick];
+      answer_status_q[0] <= f_rsp_status_q[write_pick];
+    end
+    for (int stage = 1; stage < 3; stage++) begin
+      answer_id_q[stage] <= answer_id_q[stage - 1];
+      answer_page_q[stage] <= answer_page_q[stage - 1];
+      answer_status_q[stage] <= answer_status_q[stage - 1];
+    end
+  end
+
+  assign fill_rsp_id = answer_id_q[2];
+  assign fill_rsp_page = answer_page_q[2];
+  assign fill_rsp_status = answer_status_q[2];
+
   // Invariants
-  assert property (@(posedge clk) disable iff (rst) alloc_valid |-> free_vector[alloc_index]);
-  assert property (@(posedge clk) disable iff (rst) $onehot0(freeing));
+  assert property (@(posedge clk) disable iff (rst) alloc_valid |-> usable[alloc_index]);
+  assert property (@(posedge clk) disable iff (rst) held_count == (OST_INDEX_W + 1)'($countones(held_vector)));
+  assert property (@(posedge clk) disable iff (rst) $onehot0(leaving));
   assert property (@(posedge clk) disable iff (rst) $onehot0(cam_match));
-  assert property (@(posedge clk) disable iff (rst) (alloc_valid & !alloc_deferred & cam_slot_any_q) |=> cam_valid_q[$past(cam_slot_q)]);
   assert property (@(posedge clk) disable iff (rst) join_valid |-> !free_vector[join_index]);
   assert property (@(posedge clk) disable iff (rst) pop_valid |-> waiting_q[pop_index]);
-  assert property (@(posedge clk) disable iff (rst) (alloc_valid & !alloc_lagging) |-> (state_q[alloc_index] == FREE));
-  assert property (@(posedge clk) disable iff (rst) (c_state_q == C_ANSWER) |-> (state_q[c_index_q] != ACCEPTED));
-  assert property (@(posedge clk) disable iff (rst) (alloc_valid & free_vector[OST_INDEX_W'(alloc_index + 1'b1)]) |=> (alloc_index == $past(alloc_index) + 1'b1));
+  assert property (@(posedge clk) disable iff (rst) (alloc_valid & !lagging_vector[alloc_index]) |-> (state_q[alloc_index] == FREE));
+  assert property (@(posedge clk) disable iff (rst) (in_flight & partner_flight) == '0);
+  assert property (@(posedge clk) disable iff (rst) fill_decision_valid == read_s4_q);
+  assert property (@(posedge clk) disable iff (rst) grant_fill_read |-> fill_read_valid);
+  assert property (@(posedge clk) disable iff (rst) grant_fill_write |-> fill_write_valid);
+  assert property (@(posedge clk) disable iff (rst) !(f_busy[0] & f_busy[1] & (f_index_q[0] == f_index_q[1])));
+  assert property (@(posedge clk) disable iff (rst) (alloc_valid & usable[OST_INDEX_W'(alloc_index + 1'b1)]) |=> (alloc_index == $past(alloc_index) + 1'b1));
 
 endmodule

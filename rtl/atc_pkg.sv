@@ -22,7 +22,6 @@ package atc_pkg;
   localparam int GEN_W = 7;
   localparam int TAG_W = 14;            // {generation, OST index}
   localparam int REPLAY_DEPTH = 64;
-  localparam int CAM_ENTRIES = 16;
   localparam int INVQ_DEPTH = 8;
   localparam int ITAG_W = 5;
 

@@ -53,11 +53,8 @@ module atc_replay_queue
   output logic [TDI_W-1:0]     replay_tdi,
   input  logic                 grant_replay,
 
-  output logic                 room
+  output logic [6:0]           words
 );
-
-  // Lookups that may still miss once a port stops accepting
-  localparam int RESERVE = 16;
 
   logic [5:0]           write_pointer_q;
   logic [5:0]           read_pointer_q;
@@ -107,6 +104,7 @@ module atc_replay_queue
   assign read_address = read_pointer_q;
 
   assign enqueue_position = write_pointer_q;
+  assign words = count_q;
   assign write_enable = enqueue_valid;
   assign write_address = write_pointer_q;
   assign write_data = enqueue_data;
@@ -122,7 +120,6 @@ module atc_replay_queue
       head_live_q <= 1'b0;
       status_valid_q <= 1'b0;
       live_q <= '0;
-      room <= 1'b0;
     end else begin
       if (enqueue_valid) begin
         write_pointer_q <= write_pointer_q + 6'd1;
@@ -151,7 +148,6 @@ module atc_replay_queue
       end else if (enqueue_valid) begin
         live_q[write_pointer_q] <= enqueue_live;
       end
-      room <= count_q <= 7'(REPLAY_DEPTH - RESERVE - 1);
     end
   end
 

@@ -17,6 +17,8 @@ module atc_request_builder
   input  logic [FUNC_W-1:0]   tr_func,
   input  logic [VPAGE_W-1:0]  tr_page,
   input  logic [STREAM_W-1:0] tr_stream,
+  output logic                tx_request_valid,
+  output logic [OST_INDEX_W-1:0] tx_request_index,
 
   // Invalidate Completions from the core
   input  logic                ic_valid,
@@ -131,6 +133,18 @@ module atc_request_builder
       tail_data <= new_data;
       tail_stream <= new_stream;
       tail_substream <= new_substream;
+    end
+  end
+
+  // Translation Requests that left on the stream, for the completion timer
+  always_ff @(posedge clk_core) begin
+    if (core_rst) begin
+      tx_request_valid <= 1'b0;
+    end else begin
+      tx_request_valid <= pop & (tlp_tx_data[7:0] == KIND_TRANSLATION_REQUEST);
+    end
+    if (pop) begin
+      tx_request_index <= tlp_tx_data[8 +: OST_INDEX_W];
     end
   end
 

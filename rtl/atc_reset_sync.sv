@@ -1,29 +1,33 @@
-// Reset synchronizer: asserts at once, releases on the second clock edge
+// Reset synchronizer: asserts and releases on the second clock edge
 module atc_reset_sync (
   input  logic clk,
   input  logic async_rst_n,
   output logic sync_rst
 );
 
-  logic first_released;
+  logic first_reset;
+  logic second_released;
 
-  // The first stage is set and the second reset, so that QN of each stage
-  // already has the polarity that the next one needs and no gate sits
-  // between them.
+  // Both stages take the raw input through D, with their own set and reset
+  // pins tied off, so that the domain's reset changes only at clock edges and
+  // every register of the domain takes it at the same edge. The set/reset
+  // flop has no scan twin, which keeps both stages off the scan chains.
   DFFASRHQNx1_ASAP7_75t_L u_first_reg (
     .CLK   (clk),
-    .D     (1'b0),
+    .D     (async_rst_n),
     .RESETN(1'b1),
-    .SETN  (async_rst_n),
-    .QN    (first_released)
+    .SETN  (1'b1),
+    .QN    (first_reset)
   );
 
   DFFASRHQNx1_ASAP7_75t_L u_second_reg (
     .CLK   (clk),
-    .D     (first_released),
-    .RESETN(async_rst_n),
+    .D     (first_reset),
+    .RESETN(1'b1),
     .SETN  (1'b1),
-    .QN    (sync_rst)
+    .QN    (second_released)
   );
+
+  assign sync_rst = ~second_released;
 
 endmodule

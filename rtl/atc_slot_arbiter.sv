@@ -35,6 +35,7 @@ module atc_slot_arbiter
   input  logic [WAYS-1:0]      fill_clear_ways,
   input  logic [63:0]          fill_tag,
   input  logic                 fill_read_valid,
+  input  logic [SET_W-1:0]     fill_read_set,
   input  logic                 sweep_forced,
   input  logic                 sweep_valid,
   input  logic [SET_W-1:0]     sweep_set,
@@ -196,7 +197,7 @@ module atc_slot_arbiter
       end
     end else if (grant_fill_read) begin
       tag_enable = 1'b1;
-      tag_address = fill_set;
+      tag_address = fill_read_set;
     end else if (grant_sweep) begin
       tag_enable = 1'b1;
       tag_address = sweep_set;

@@ -136,6 +136,8 @@ module holbeach_atc
   logic [FUNC_W-1:0]   tr_func;
   logic [VPAGE_W-1:0]  tr_page;
   logic [STREAM_W-1:0] tr_stream;
+  logic                tx_request_valid;
+  logic [OST_INDEX_W-1:0] tx_request_index;
   logic                ic_valid;
   logic                ic_ready;
   logic [ITAG_W-1:0]   ic_itag;
@@ -145,6 +147,8 @@ module holbeach_atc
   // Translation Completions and Invalidate Requests
   logic                tc_valid;
   logic                tc_ready;
+  logic                rx_completion_valid;
+  logic [TAG_W-1:0]    rx_completion_tag;
   logic [TAG_W-1:0]    tc_tag;
   logic [2:0]          tc_status;
   logic [3:0]          tc_perms;
@@ -252,6 +256,8 @@ module holbeach_atc
     .tr_func          (tr_func),
     .tr_page          (tr_page),
     .tr_stream        (tr_stream),
+    .tx_request_valid (tx_request_valid),
+    .tx_request_index (tx_request_index),
     .ic_valid         (ic_valid),
     .ic_ready         (ic_ready),
     .ic_itag          (ic_itag),
@@ -278,6 +284,8 @@ module holbeach_atc
     .tlp_rx_integrity_ok(tlp_rx_integrity_ok),
     .tc_valid           (tc_valid),
     .tc_ready           (tc_ready),
+    .rx_completion_valid(rx_completion_valid),
+    .rx_completion_tag  (rx_completion_tag),
     .tc_tag             (tc_tag),
     .tc_status          (tc_status),
     .tc_perms           (tc_perms),
@@ -365,6 +373,8 @@ module holbeach_atc
     .tr_func        (tr_func),
     .tr_page        (tr_page),
     .tr_stream      (tr_stream),
+    .tx_request_valid (tx_request_valid),
+    .tx_request_index (tx_request_index),
     .ic_valid       (ic_valid),
     .ic_ready       (ic_ready),
     .ic_itag        (ic_itag),
@@ -372,6 +382,8 @@ module holbeach_atc
     .ic_stream      (ic_stream),
     .tc_valid       (tc_valid),
     .tc_ready       (tc_ready),
+    .rx_completion_valid (rx_completion_valid),
+    .rx_completion_tag (rx_completion_tag),
     .tc_tag         (tc_tag),
     .tc_status      (tc_status),
     .tc_perms       (tc_perms),
