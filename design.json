@@ -69,13 +69,13 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=misses",
-      "+test=completions",
+      "+test=misses+fill_rate+misses_in_flight",
+      "+test=completions+completion_timer+late_completion",
       "+test=invalidation",
       "+test=purge",
       "+test=rebind+pool_empty",
       "+test=registers+responses",
-      "+test=resets",
+      "+test=resets+reset_assertion",
       "+test=reset_lengths",
       "+test=protocol",
       "+test=random +seed=1",
