@@ -26,13 +26,24 @@ checks, or the layout run whose record in ``runs/`` gives the figure.
        does the same.
      - high
      - Each entry has a 7-bit generation, sent above the index in the 14-bit
-       tag and advanced at every retirement. A completion with another
-       generation is dropped as an unknown tag. A completion delayed past 128
-       retirements of its own entry would still match. That case is not
-       removed and rests on the host's completion latency.
-     - Run ``+test=completions`` and ``+test=protocol``. A completion delivered after its entry timed out and
-       was reused, and a duplicate completion, fill nothing and are counted
-       in DROP_COUNT.
+       tag and advanced at every retirement, so a completion with another
+       generation is dropped as an unknown tag. An entry that retires before
+       a completion with its tag has been checked (timeout or discard) is
+       held and not allocated again until that completion reaches the tag
+       check, or until a core reset. A late completion therefore never
+       matches a later request, whatever the host's completion latency. The
+       timer runs only from the request's transmission to its completion's
+       receipt, so a request held back by credit or by ``tlp_tx_ready``, or
+       a completion waiting inside the block, causes no timeout. ATS allows
+       no duplicate completion, and one is dropped unless its entry's
+       generation has come round again.
+     - Bench tests ``late_completion`` and ``completion_timer`` (run
+       ``+test=completions+completion_timer+late_completion``), and
+       ``+test=protocol``. A completion delivered after its request timed
+       out, however many requests came between, and a duplicate completion
+       fill nothing and are counted in DROP_COUNT. A request held back by
+       credit or by a stalled transmit stream, or whose completion waits
+       inside the block, does not time out.
    * - R2
      - Asserting ``rst_core_n`` stopped clk_dev and clk_sec. The dev and sec
        registers kept their last values (``lkp0_req_ready``,
@@ -63,8 +74,9 @@ checks, or the layout run whose record in ``runs/`` gives the figure.
        binding, or the new binding's miss joins the old request.
      - high
      - Every binding takes a fresh handle from a pool of 128. The retired
-       handle's requests drop their fills and leave the CAM, and the handle
-       returns only when no request is left and a sweep has cleared it.
+       handle's requests are discarded at once and leave the in-flight page
+       table, and the handle returns only when no request is left and a
+       sweep has cleared it.
      - Run ``+test=rebind+pool_empty`` (its ``rebind`` part). Rebind with a request in flight. The late completion
        fills nothing, the waiters get REBOUND and the new binding gets its
        own translation.
@@ -182,10 +194,16 @@ checks, or the layout run whose record in ``runs/`` gives the figure.
        sent before the reset matched the tag of a new request on the same
        entry and filled the wrong page.
      - high
-     - A core reset advances every generation. Only the power-on reset
-       clears them, so the host's outstanding requests must have been
-       discarded before a power-on reset, as the integration notes require.
-     - Run ``+test=resets`` and ``+test=protocol``. Request in flight, core reset, a new request
+     - A core reset advances every generation exactly once, because every
+       core register takes the synchronized reset at the same clock edge,
+       and it frees the held entries. A completion of a request sent before
+       the reset would match again only once its entry has been allocated
+       about 127 times since, so that case rests on the host's completion
+       latency. Only the power-on reset clears the generations, so the
+       host's outstanding requests must have been discarded before a
+       power-on reset, as the integration notes require.
+     - Bench test ``reset_assertion`` (run ``+test=resets+reset_assertion``),
+       and ``+test=protocol``. Request in flight, core reset, a new request
        allocated to the same entry, then the old completion. It is dropped.
    * - R15
      - An Invalidate Completion was sent while a DMA engine could still use a

@@ -89,9 +89,13 @@ Pins
 ----
 
 The order on the north edge is frozen by the controller's and the fabric
-bridge's pin orders. From west to east the interfaces are the following, and
-every bus within them runs in ascending bit order. North pins are on M5 and
-M7.
+bridge's pin orders. From west to east the interfaces are the following.
+Within an interface the one-bit ports come first, in name order, and the
+buses then interleave by bit: bit 0 of every bus in name order, then bit 1
+of every bus, and so on. Each bus therefore runs in ascending bit order, but
+not in one block. For example, ``lkp0_req_page`` spans positions 8 to 143 of
+lookup port 0's 152, counted from 0 at its west end. North pins are on M5
+and M7.
 
 .. list-table:: North edge, west to east
    :header-rows: 1
@@ -169,7 +173,7 @@ block assumes a BUFx4 driver on every input and a 4 fF load on every output.
    * - ``rst_core_n``, ``rst_dev_n``, ``rst_sec_n``
      - asynchronous
      -
-     - reach the synchronizers within one core period
+     - reach the first stage of their synchronizers within one core period
 
 In shift mode every port other than the clocks and resets, the scan chains
 included, is timed against scan_clk (5,000 ps) with 1,000 ps of external
@@ -187,7 +191,11 @@ outstanding ATS Translation Requests from the block must have been discarded,
 so that no completion for one of them reaches the block afterwards. The
 power-on reset restarts the tag generations, and an old completion could then
 match the tag of a new request and fill the cache with the wrong page. A core
-reset alone does not need this, because it advances every generation instead.
+reset alone advances every generation instead, so an old completion is
+dropped unless it comes after its OST entry has been allocated about 127
+times since the reset. Without a reset, the block needs no bound on the
+host's completion latency, and an entry whose request is never answered is
+out of use until the next core reset.
 
 A core reset clears the block's count of non-posted credits. Credits that the
 controller granted and that the block had not used are lost to it, so the

@@ -147,7 +147,8 @@ takes one request every clk_dev cycle, and ready stays high.
        completion status, epoch)
    * - 5
      - TIMEOUT
-     - no completion came within the completion timeout
+     - the request was transmitted and no completion for it was received
+       within the completion timeout
    * - 6
      - REBOUND
      - the binding was rewritten while the lookup waited
@@ -170,19 +171,15 @@ permissions allow the access answers OK with the cached translation: for a
 large page the bits below the page size come from the lookup's page.
 
 A miss sends one ATS Translation Request for its (handle, page), unless a
-request for the same handle and page is already in flight and held in the
-16-entry in-flight page table, in which case the lookup waits on that
-request. With all 16 places of that table taken, a miss sends a request of its own,
-unless a request sent while the table was full has the same handle and the
-same page bits [15:12]. Such a miss sends nothing, and its lookup is
-deferred: it replays through the pipeline on every pass of the replay queue
-and is answered by the first pass after that request has resolved, as a hit
-or as a fresh miss. Each pass that misses counts in MISS_COUNT, so
-MISS_COUNT counts misses, not lookups, while a lookup is deferred. So one
-page of one handle never
-has two requests in flight. Either way the lookup is answered once the
-request resolves: the first waiter from the completion itself, and every
-further waiter by replaying through the pipeline in its own port's slot.
+request for the same handle and page is already in flight, in which case the
+lookup joins that request. The in-flight page table has a place for every
+request in flight, so every miss either joins a request or sends its own, and
+one page of one handle never has two requests in flight. Every lookup that
+misses waits in the replay queue (64 lookups) until its request resolves. The
+first waiter is then answered from the completion itself, and every further
+waiter replays through the pipeline in its own port's slot when it reaches
+the head of the queue. A waiter whose request was discarded or whose fill was
+dropped replays the same way, and if it misses again it is a fresh miss.
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -205,12 +202,25 @@ background sweep uses idle slots only, except when an epoch value or a handle
 would otherwise be reused while entries of it may remain, when it takes one
 slot in 16.
 
+The block checks one Translation Completion every three core cycles, and two
+fills can be between their read and write slots at once, except that fills
+of one set go in order. It sends up to one Translation Request every three
+core cycles. These keep up with every miss that the slots allow, so with both
+ports busy, a fraction m of lookups missing and no joins, the ports are
+served at about 1 / (1 + 2m) lookups a core cycle. A lookup that misses
+holds its place in the replay queue until its request resolves, so for a
+completion round trip of L core cycles the ports sustain about 54 / L misses
+a core cycle before ready falls (the queue's 64 words less those kept for
+lookups still in the ports and the pipeline). At 10% misses on both ports
+the rate stays within a few points of its short-trip value up to L = 640.
+
 Translation Request and Completion
 ----------------------------------
 
 Both TLP streams are synchronous to clk_core and carry one TLP per beat
 (valid/ready). Data bits not named below are zero on transmit and ignored on
-receive.
+receive. A received TLP of any kind other than 0x11 and 0x12 is ignored and
+not counted.
 
 .. list-table:: TLP stream ports
    :header-rows: 1
@@ -340,13 +350,33 @@ taking a free way, else the set's round-robin victim. The fill compares under
 the larger of the cached and incoming page sizes and clears every other way
 that overlaps the new entry, so one lookup never matches two ways.
 
-An OST entry not answered within the completion timeout (register TIMEOUT)
-retires, and its waiters are answered TIMEOUT. The entry is retired no
-earlier than the programmed time and no later than twice it. Retiring an
-entry, for any reason, advances its 7-bit generation, so a completion that
-arrives later is dropped by check 1.
-Entries are allocated round-robin, the next free entry after the last one
-allocated, so that a tag recurs only after many allocations.
+An OST entry's completion timer runs from the transfer of its Translation
+Request on ``tlp_tx`` to the transfer of a Translation Completion with its
+tag on ``tlp_rx``. Time spent waiting for a credit or for ``tlp_tx_ready``
+does not count, and neither does the time that a received completion spends
+inside the block before it is checked. A request with no completion received
+retires at the second timeout tick after its transmission (ticks come every
+TIMEOUT x 64 core cycles), so between one and two timeouts after it, and its
+waiters are answered TIMEOUT. A request that has not been transmitted never
+times out, and its lookups wait for it.
+
+Retiring an entry, for any reason, advances its 7-bit generation. An entry
+whose request was taken for transmission owes a completion. If it retires
+before a completion with its tag has been checked (a timeout or a discard),
+its waiters are answered or replay at once, but the entry is held: it is not
+allocated again until a completion with its tag reaches check 1, where it is
+dropped and counted, or until a core reset. A completion of a retired request
+is therefore never taken for another request, however late it comes, and the
+host needs no bound on its completion latency. A request that the host never
+answers keeps its entry out of use until a core reset. Held entries count
+against the replay queue's 64 words when the lookup ports decide to take
+requests, so a miss always finds an entry, and many held entries lower the
+rate that the ports sustain.
+
+Entries are allocated round-robin, the next usable entry after the last one
+allocated. An entry is usable when it is free and its partner (the entry 64
+above or below it, which shares its place in the in-flight page table) has no
+request in flight.
 
 Invalidation
 ------------
@@ -391,26 +421,32 @@ An Invalidate Request is executed only if it arrived with sub-stream 0, T set
 and integrity clean, on the IDE stream of some TDI. It applies to the
 bindings with that function, that PASID (or any PASID), and a TDI on that
 stream. Other requests are dropped and counted. The range uses the same size
-rule as a completion. Every cached entry of those handles that overlaps the range is cleared, every
-request of those handles in flight is discarded (its page size is not known
-until its completion, so any of them may come back overlapping the range),
-and every accepted fill that overlaps the range is dropped. Lookups waiting on a discarded request or a dropped fill are
-not failed: they replay as fresh misses.
+rule as a completion. Every cached entry of those handles that overlaps the
+range is cleared, every request of those handles in flight is discarded (its
+page size is not known until its completion, so any of them may come back
+overlapping the range), and every accepted fill that overlaps the range is
+dropped. A discarded request retires at once, and its completion, when it
+comes, fails check 1 and is counted in DROP_COUNT. Lookups waiting on a
+discarded request or a dropped fill are not failed: they replay as fresh
+misses.
 
 The block holds up to 8 Invalidate Requests, so the receive stream never
-waits for the transmit stream. More than 8 outstanding is outside the
-contract, and the receive stream then waits. Requests are executed one at a
-time in arrival order. When the walk of the sets has finished, every fill
-accepted before the request has been written or dropped, and every lookup
-that entered the pipeline before the walk's last slot has left stage S4, the
-block raises ``lkp0_inv_req`` and ``lkp1_inv_req``. Each DMA engine answers
-with a one-cycle ``lkpN_inv_done`` once it no longer uses any translation that
-it received before it saw its ``inv_req`` high, and once its posted writes
-made with them are ordered ahead of the completion. ``lkpN_inv_req`` falls
-in the cycle after its done. When both have answered, the Invalidate
-Completion is sent on the request's IDE stream with sub-stream 0 and T set. A dev reset counts as a done on both ports. A core reset discards the
-queued Invalidate Requests and any drain in progress without a completion,
-and the host's invalidation then ends by its own timeout.
+waits for the transmit stream. A request that is dropped holds its place
+until it is checked at the head of the queue, so it counts toward the 8.
+More than 8 outstanding is outside the contract, and the receive stream then
+waits. Requests are executed one at a time in arrival order. When the walk
+of the sets has finished, every fill accepted before the request has been
+written or dropped, and every lookup that entered the pipeline before the
+walk's last slot has left stage S4, the block raises ``lkp0_inv_req`` and
+``lkp1_inv_req``. Each DMA engine answers with a one-cycle ``lkpN_inv_done``
+once it no longer uses any translation that it received before it saw its
+``inv_req`` high, and once its posted writes made with them are ordered ahead
+of the completion. ``lkpN_inv_req`` falls in the cycle after its done. When
+both have answered, the Invalidate Completion is sent on the request's IDE
+stream with sub-stream 0 and T set. A dev reset counts as a done on both
+ports. A core reset discards the queued Invalidate Requests and any drain in
+progress without a completion, and the host's invalidation then ends by its
+own timeout.
 
 Security port
 -------------
@@ -491,15 +527,15 @@ ignore writes. Byte strobes are honoured only as all or nothing: a write with
    * - 0x010
      - BIND_INDEX
      - RW
-     - [6:0] binding entry
+     - [6:0] binding entry, reset 0
    * - 0x014
      - BIND_PASID
      - RW
-     - [19:0] PASID
+     - [19:0] PASID, reset 0
    * - 0x018
      - BIND_CTRL
      - RW
-     - [7:0] function, [11:8] TDI, [31] valid
+     - [7:0] function, [11:8] TDI, [31] valid, reset 0
    * - 0x01C
      - BIND_CMD
      - WO
@@ -508,7 +544,7 @@ ignore writes. Byte strobes are honoured only as all or nothing: a write with
    * - 0x020
      - BIND_HANDLE
      - RO
-     - [6:0] handle of the entry after the last command
+     - [6:0] handle of the entry after the last command, reset 0
    * - 0x040 + 4t
      - TDI_STREAM[t]
      - RW
@@ -524,11 +560,13 @@ ignore writes. Byte strobes are honoured only as all or nothing: a write with
    * - 0x104
      - MISS_COUNT
      - RO
-     - misses, a deferred lookup counting once for each pass that missed
+     - lookups that miss in S4, joins included; a waiter that misses again
+       on its replay counts again
    * - 0x108
      - DROP_COUNT
      - RO
-     - completions dropped by check 1 and Invalidate Requests dropped
+     - completions dropped by check 1 (late, duplicate or of a discarded
+       request) and Invalidate Requests dropped
    * - 0x10C
      - INVALIDATE_COUNT
      - RO
@@ -543,25 +581,40 @@ carried out. Writes to BIND_CMD while busy are ignored.
 Writing a binding always gives it a fresh handle from the pool of 128 and
 retires the handle that the entry held before, if it was valid. Writing it
 with valid clear only retires the old handle. A retired handle's requests in
-flight are discarded, its accepted fills are dropped, and lookups waiting on
-them are answered REBOUND. A lookup of the old binding that is in S2 to S4
-when the handle retires cannot allocate or join a request under it, and is
-answered REBOUND. The handle returns to the pool once it has no request left,
-no lookup of it is in the pipeline, and the sweep has cleared it from the
-cache. When the pool is empty the command stays busy until a handle returns.
-Two valid entries with the same (PASID, function) are outside the contract;
-the lower index then wins. A command for an index at or above the number of
-entries (32) is acknowledged with zeros and has no effect, and a binding
-read of an invalid entry returns zeros.
+flight are discarded as by an invalidation (they retire at once, and their
+completions fail check 1), its accepted fills are dropped, and lookups
+waiting on them are answered REBOUND. A lookup of the old binding that is in
+S2 to S4 when the handle retires cannot allocate or join a request under it,
+and is answered REBOUND. The handle returns to the pool once it has no
+request left, no lookup of it is in the pipeline, and the sweep has cleared
+it from the cache. When the pool is empty the command stays busy until a
+handle returns. A binding command uses BIND_INDEX, BIND_PASID and BIND_CTRL
+as they were when BIND_CMD was written. A dev reset clears STATUS busy. A
+binding command that the core has already taken is still carried out, and a
+command written after the reset waits for it.
+
+Two valid entries with the same (PASID, function) are outside the contract,
+and the lower index then wins. A write command with valid clear, or for an
+index at or above the number of entries (32), leaves BIND_HANDLE 0 and
+BIND_PASID and BIND_CTRL as software wrote them, and for such an index it has
+no effect. A read command for such an index, or of an invalid entry, loads
+zeros into BIND_PASID, BIND_CTRL and BIND_HANDLE.
 
 Resets
 ------
 
 There are three asynchronous, active-low reset inputs. Each is synchronized
-into its domain, whose registers use it as a synchronous reset. The
-domain's registers take the reset at its first clock edge after assertion,
-and a transfer that completes on that edge is discarded without a response.
-Release is seen at the domain's second clock edge after it.
+into its domain by a two-stage synchronizer on the domain's clock, and the
+domain's registers use the result as a synchronous reset. The whole domain
+takes the reset at one clock edge, the third edge of its clock after the
+input falls (the fourth if the synchronizer's first stage resolves late). A
+transfer that completes on the first or second edge is taken as normal, and
+one that completes on the edge that takes the reset is discarded without a
+response. Release is seen at the domain's second clock edge after the input
+rises. A core reset reaches the dev and sec domains from the core's
+synchronizer, and they take it at their first clock edge after the core
+domain's second edge, so about when the core domain does. They leave it at
+their own second clock edge after ``rst_core_n`` rises.
 
 .. list-table::
    :header-rows: 1
@@ -592,16 +645,18 @@ there the power-on reset begins with ``rst_core_n`` alone for a few cycles. ``de
 
 A core reset clears the PASID table, the TDI state (every TDI leaves RUN with
 epoch 0), TIMEOUT, the TDI streams, the counters and every request in flight,
-and advances every OST generation once instead of clearing it, so that a
-completion of a request sent before the reset is dropped by check 1. After
-release the block clears the valid bit of all 256 sets (256 clk_core cycles),
-and the lookup ports stay not ready until that walk has finished (STATUS
-ready). The power-on reset clears the generations.
+frees the held OST entries, and advances every OST generation once instead
+of clearing it. A completion of a request sent before the reset is then
+dropped by check 1, unless it comes so late that its entry has been allocated
+about 127 times since the reset and the generation has come round again.
+After release the block clears the valid bit of all 256 sets (256 clk_core
+cycles), and the lookup ports stay not ready until that walk has finished
+(STATUS ready). The power-on reset clears the generations.
 
 A dev reset alone resets the lookup port registers and the AXI4-Lite slave.
 Lookups accepted before it are not answered, though their requests still
 complete and fill the cache. Any invalidation drain waiting on the ports is
-taken as done.
+taken as done on both ports at one edge.
 
 A sec reset alone resets the security port. An operation that the core has
 already started completes, but is not acknowledged.
@@ -609,8 +664,11 @@ already started completes, but is not acknowledged.
 While a domain is in reset its ports accept nothing and give no response or
 acknowledge: ready, rsp_valid, bvalid, rvalid, awready, wready, arready and
 sec_ack are low. The resets may be released in any order. A port may be used
-in the first cycle after its domain's release, and the lookup ports once
-ready rises.
+from the first cycle after its domain's release, the cycle that ends on the
+domain's third clock edge after the input rises (the fourth if the
+synchronizer's first stage resolves late), and the lookup ports once ready
+rises. A pulse on ``tlp_tx_np_credit`` before that cycle is lost, so the
+controller must grant its credits after it.
 
 Requests that meet
 ------------------
@@ -642,10 +700,19 @@ Requests that meet
      - lookups in the pipeline or waiting are answered REBOUND; fills are
        dropped; lookups taken after the command has completed use the new
        handle
-   * - a completion after its entry timed out and was reused
-     - dropped (stale generation)
+   * - a completion after its request timed out or was discarded
+     - dropped by check 1 and counted; the entry is held until then, so no
+       other request can have taken its tag
+   * - a completion received before the timeout and then held in the block
+       (behind other completions or an Invalidate Request) past it
+     - checked as usual; the timer stopped when it was received
+   * - lookups of a page whose request waits for credit or for
+       ``tlp_tx_ready``
+     - no timeout and no second request; all are answered from its
+       completion
    * - a duplicate completion
-     - dropped (the first retired the entry)
+     - dropped (the first retired the entry); one that comes after the
+       entry's generation has come round again is outside the contract
    * - a 2 MiB fill into a set holding a 4 KiB entry it covers
      - the 4 KiB way is cleared; a lookup matches one way
    * - a lookup of a TDI not in RUN

@@ -216,8 +216,18 @@ section Resets. Here is how they are built.
 
 Each input is synchronized into its own domain by ``atc_reset_sync`` and is
 then used as a synchronous reset, because the kit's scan flops have no
-asynchronous reset. The core reset also feeds the dev and sec synchronizers,
-so a core reset resets the whole block while every clock keeps running.
+asynchronous reset. The synchronizer is two flops on the domain's clock, and
+neither has an asynchronous set or reset, so the synchronized reset changes
+only at the domain's clock edges. It reaches every register of the domain as
+an ordinary single-cycle path, and the whole domain takes the reset at one
+edge, the third after the input falls. The constraints bound the raw input
+only to the first stage, and sign-off times the synchronized reset to every
+consumer like any other path. The core's synchronized reset is also ORed
+into the dev and sec resets, so those domains take a core reset at their
+first edge after the core's synchronizer asserts, about when the core domain
+does. The core reset input also feeds the dev and sec synchronizers, which
+hold those domains in reset until their own second edge after it rises. A
+core reset thus resets the whole block while every clock keeps running.
 
 The dividers must keep running through every reset, or the dev and sec
 registers would freeze with whatever their last edge left on the ports and
@@ -232,7 +242,13 @@ writes the valid bit of all four ways of a set in one slot, 256 sets in 256
 core cycles, and the lookup ports stay not ready until the walk is done.
 Without the walk, a new binding could match an old tag. A core reset advances
 every OST generation instead of clearing it, so a completion of a request
-sent before the reset is dropped as an unknown tag. Only the power-on reset
+sent before the reset is dropped as an unknown tag. The base advances at the
+first edge of the reset, when a register that follows the reset still holds
+its level from before, so it advances once however long the reset lasts;
+every core register takes the reset at that same edge. Across core resets,
+a completion is protected by the generation alone: it can match again once
+its entry's count and the base together have come round, 128 steps of
+allocations and resets. The core reset also frees the held OST entries. Only the power-on reset
 clears the generations, which is why the host must have discarded the
 block's outstanding requests before one (see *Holbeach-ATC integration
 notes*).
@@ -520,17 +536,22 @@ flops.
      - use
    * - state
      - 3
-     - free, waiting for credit, sent, fill accepted, resolved
+     - free, unsent, sent, accepted, resolved, held, lagging (see below)
+   * - transmitted
+     - 1
+     - the request has left on ``tlp_tx``, which starts the timer
+   * - received
+     - 1
+     - a completion with the entry's tag has been taken on ``tlp_rx``,
+       which stops the timer
+   * - owed
+     - 1
+     - the transmit queue has taken the request, and no completion with its
+       tag has been checked yet
    * - outcome
      - 3
      - what the waiters get once resolved (filled, replay, or an error
        status)
-   * - stale mark
-     - 1
-     - the TDI left RUN
-   * - drop mark
-     - 1
-     - set by an invalidation or a handle retirement
    * - waiter count
      - 7
      - 0 to 64
@@ -542,7 +563,7 @@ flops.
      -
    * - age
      - 2
-     - ticks of the shared timeout timer
+     - ticks of the shared timeout timer since the request was transmitted
    * - generation
      - 7
      - upper half of the tag
@@ -550,21 +571,38 @@ flops.
      - 12
      - port, lookup ID and access of the lookup that allocated the entry
    * - total
-     - 47
-     - 6,016 flops for 128 entries
+     - 48
+     - 6,144 flops for 128 entries
 
 The first waiter's fields let the fill answer it without reading the replay
-queue. The timeout timer ticks once every TIMEOUT x 64 core cycles, and an
-entry retires at its second tick after it was sent, so it retires between one
-and two timeouts, as the interface requires.
+queue.
+
+An entry is unsent from its allocation until the request builder's transmit
+queue takes its request, and then sent. From then on it owes a completion
+until one with its tag has been checked. Its age counts ticks only while it
+is transmitted and not received. The timeout timer ticks once every TIMEOUT x
+64 core cycles, so an entry whose completion has not been received retires at
+its second tick after transmission, between one and two timeouts after it,
+and a wait for credit, for ``tlp_tx_ready`` or inside the completion path
+never counts. An entry whose completion passes its checks is accepted while
+its fill is in progress, and resolved while its waiters are answered or
+replay. Discards (invalidation, purge, rebinding, handle retirement) and
+timeouts resolve an entry at once. An entry that still owes a completion when
+its waiters have left goes to held, and stays held until a completion with
+its tag reaches check 1, or until a core reset. Every other entry goes to
+lagging when its waiters have left, and a held entry when it is released. A
+lagging entry is free, and its generation advances at its next allocation. The tag adds a base to each entry's
+generation, and a core reset advances the base, which advances every
+generation at once.
 
 .. list-table:: Other state in flops
    :header-rows: 1
 
    * - state
      - flops
-   * - in-flight page CAM, 16 x (valid, handle, page, OST index)
-     - 960
+   * - in-flight page table, 64 x (handle, page), for whichever entry of
+       the place is in flight
+     - 3,328
    * - PASID table at 64 entries, 64 x (valid, PASID, function, TDI,
        handle)
      - 2,560
@@ -586,36 +624,59 @@ Misses and fills
 
 A lookup that misses in S3 is checked again in S4 against the live epoch,
 the RUN state and its handle's binding. It then looks for a request of the
-same handle and page in the in-flight page CAM. If it finds one, it joins
-that request as a waiter. If not, it allocates an OST entry and a CAM entry.
-Either way it enters the replay queue. A port accepts a lookup only while the
-replay queue and the OST have room for every lookup already in the pipeline,
-so a miss never finds them full.
+same handle and page in the in-flight page table. If it finds one, it joins
+that request as a waiter. If not, it allocates an OST entry, whose request
+takes the entry's place in the table. Either way it enters the replay queue.
+A port accepts a lookup only while the replay queue and the OST have room for
+every lookup already in the pipeline, so a miss never finds them full.
 
-A Translation Request is offered on ``tlp_tx`` only with a non-posted credit
-in hand. The completion parser checks a completion as the interface lists,
-and an accepted completion becomes a fill. The fill takes two slots. The
-first reads the set and compares every way under the larger of the cached and
-the incoming page size. The second writes the victim (the way with the same
-page, else a free way, else the round-robin victim) and clears every other
-way that overlaps the new entry. Each way has its own SRAM, so the write and
-the clears happen in one slot. The write slot is the first waiter's port
-slot. It checks the drop mark and the live epoch, and answers the first
-waiter from the completion's translation. Every further waiter replays in its
-own port's slot when it reaches the head of the replay queue. The first
-waiter's own replay-queue word is dropped without a slot when it reaches the
-head, since that lookup has been answered.
+The in-flight page table has 64 places, one for each pair of OST entries
+(entries i and i + 64 share place i mod 64). That is as many as the replay
+queue's 64 lookups, which bound the requests in flight, because the lookup
+that allocates an entry waits in the replay queue until the entry resolves.
+An entry is allocated only while its partner is not in flight, so every
+request in flight has its place, and every miss either joins the request in
+flight for its (handle, page) or sends its own. Allocation is round-robin,
+the next usable entry (free, and its partner not in flight) after the last
+one allocated, so that an index comes round only after many allocations.
 
-Example. Port 0 looks up address 0x12_3456_7000 (set 0x67) for a binding with
-handle 17 and TDI 3 at epoch 6, and misses. No request of handle 17 for that
-page is in flight, so OST entry 9, at generation 5, is allocated. The request
-goes out with tag 0x289 (generation 5 above index 9) on TDI 3's IDE stream,
-sub-stream 1. Two dev cycles later port 1 misses on the same page, finds the
-CAM entry and joins as a second waiter. The completion arrives with tag 0x289
-on the same stream, sub-stream 2, T set, integrity clean and epoch 6 still
-current. The fill reads set 0x67 in one slot and writes the victim in port
-0's next slot, which also answers port 0. Entry 9 retires to generation 6.
-Port 1's waiter then replays in port 1's slot and hits.
+The request builder takes an unsent entry's request only with a non-posted
+credit in hand. The next entry's OST word is read while the previous request
+is still offered, then its binding, so one Translation Request can go out
+every three core cycles. The entry's timer starts when
+``tlp_tx`` takes the request.
+
+The completion parser checks completions one at a time, as the interface
+lists, in three core cycles: the tag, then the OST word read, then the
+translation prepared at the page size that the cache will keep. An accepted
+completion is handed to one of two fill contexts, and each context takes two
+slots. The read slot reads the set through S2 to S4 and compares every way
+under the larger of the cached and the incoming page size. The write slot
+writes the victim (the way with the same page, else a free way, else the
+round-robin victim) and clears every other way that overlaps the new entry.
+Each way has its own SRAM, so the write and the clears happen in one slot.
+The write slot is the first waiter's port slot. It checks the live epoch and
+whether an Invalidate Request has dropped the fill, and answers the first
+waiter from the completion's translation. That translation and the answer are
+carried to S2 and S4 in registers, so a context is free as soon as its write
+slot is granted. The two contexts overlap, except that two fills of one set
+go in order: the younger reads the set only after the older has written it.
+
+Every further waiter replays in its own port's slot when it reaches the head
+of the replay queue. The first waiter's own replay-queue word is dropped
+without a slot when it reaches the head, since that lookup has been answered.
+
+Example. Port 0 looks up address 0x12_3456_7000 (set 0x67) for a binding
+with handle 17 and TDI 3 at epoch 6, and misses. No request of handle 17 for
+that page is in flight, so OST entry 9, at generation 5, is allocated. The
+request goes out with tag 0x289 (generation 5 above index 9) on TDI 3's IDE
+stream, sub-stream 1. Two dev cycles later port 1 misses on the same page,
+finds entry 9 in place 9 of the in-flight page table and joins as a second
+waiter. The completion arrives with tag 0x289 on the same stream, sub-stream
+2, T set, integrity clean and epoch 6 still current. The fill reads set 0x67
+in one slot and writes the victim in port 0's next slot, which also answers
+port 0. Entry 9 retires to generation 6. Port 1's waiter then replays in
+port 1's slot and hits.
 
 If the completion had a 2 MiB page (S set, address bits [19:12] all ones and
 bit 20 zero), the fill compares set 0x67 under 2 MiB and clears a 4 KiB entry
@@ -626,37 +687,38 @@ Invalidation
 ------------
 
 Invalidate Requests wait in an 8-entry queue and are executed one at a time,
-so ``tlp_rx`` never waits for ``tlp_tx``. An Invalidate Request first marks
-the in-flight requests and accepted fills of its handles that overlap the
-range, then walks the cache. A large entry that overlaps even a 4 KiB range
-can sit in any set, because it was filled into the set of the address that
-missed. The walk therefore reads all 256 sets, and writes back each set in
-which it clears a way, one more slot for each such set. When the walk has
-ended, every fill accepted before the request has been written or dropped,
-and the lookups in the pipeline have left it, the block raises
-``lkp0_inv_req`` and ``lkp1_inv_req``. It sends the Invalidate Completion once
-both ports have answered with ``lkpN_inv_done``.
+so ``tlp_rx`` never waits for ``tlp_tx``. An Invalidate Request first
+discards the in-flight requests of its handles and marks their accepted fills
+that overlap the range, then walks the cache. A large entry that overlaps
+even a 4 KiB range can sit in any set, because it was filled into the set of
+the address that missed. The walk therefore reads all 256 sets, and writes
+back each set in which it clears a way, one more slot for each such set. When
+the walk has ended, every fill accepted before the request has been written
+or dropped, and the lookups in the pipeline have left it, the block raises
+``lkp0_inv_req`` and ``lkp1_inv_req``. It sends the Invalidate Completion
+once both ports have answered with ``lkpN_inv_done``.
 
 Example. Take the miss example above at the point where OST entry 9 is still
 in flight, and let an Invalidate Request for PASID 0x00042, function 3, 4 KiB
-at 0x12_3456_7000, arrive on TDI 3's stream. Entry 9 covers that page, so it
-is discarded and leaves the CAM. Its completion will be dropped by its stale
-generation, and its two waiters replay as fresh misses rather than failing.
-The walk reads the 256 sets. Had handle 17 also held a 2 MiB entry covering
-the page in some other set, the walk would clear it there with one write
-slot. The Invalidate Completion goes out once both DMA engines have answered
-the drain.
+at 0x12_3456_7000, arrive on TDI 3's stream. Entry 9 is a request of handle
+17, so it is discarded at once and leaves the in-flight page table, and its
+two waiters replay as fresh misses rather than failing. Entry 9 owes a
+completion, so it is held until that completion comes, fails check 1 and is
+counted in DROP_COUNT. The walk reads the 256 sets. Had handle 17 also held a
+2 MiB entry covering the page in some other set, the walk would clear it
+there with one write slot. The Invalidate Completion goes out once both DMA
+engines have answered the drain.
 
 Purge, sweep and epoch wrap
 ---------------------------
 
 Leave RUN clears the TDI's RUN state and advances its 4-bit epoch in the same
 core cycle. Every S3 after that compares against the new epoch, so no entry
-of the old epoch hits again. Every OST entry of the TDI is marked stale, and
-its waiters are answered NOT_RUN. A lookup already past S3 cannot allocate
-under the old epoch, because S4 checks the live epoch again. The purge is
-acknowledged once no stale entry of the TDI is left and S2 to S4 hold no
-lookup of it.
+of the old epoch hits again. Every request of the TDI in flight is discarded
+at once, and its waiters are answered NOT_RUN. A lookup already past S3
+cannot allocate under the old epoch, because S4 checks the live epoch again.
+The purge is acknowledged once no request of the TDI from the old epoch is in
+flight and S2 to S4 hold no lookup of it.
 
 The sweep engine reads the sets in idle slots and clears every entry whose
 epoch is no longer its TDI's current one, and every entry of a retiring
@@ -675,21 +737,24 @@ Rebinding
 ---------
 
 Writing a binding through AXI4-Lite always takes a fresh handle from the pool
-of 128 and retires the handle that the entry held. The retired handle's OST
-entries get the drop mark and leave the CAM, and their waiters are answered
+of 128 and retires the handle that the entry held. The retired handle's
+requests in flight are discarded at once and leave the in-flight page table,
+the handle's accepted fills are dropped, and the waiters are answered
 REBOUND. A lookup of the old handle in S2 to S4 is answered REBOUND, because
 S4 checks that the handle is still bound before it allocates or joins. The
 handle is swept only once S2 to S4 hold no lookup of it and all its requests
-are gone, and it returns to the pool when the pass ends. The table holds at
-most 96 bindings, so at least 32 handles are free to cover retirements in
-progress (64 at the default of 64 entries).
+have retired and their waiters have left, and it returns to the pool when the
+pass ends. The table holds at most 96 bindings, so at least 32 handles are
+free to cover retirements in progress (64 at the default of 64 entries).
 
 Example. Binding entry 5 maps PASID 0x00042, function 3, to handle 17 and TDI
 3. Software rewrites entry 5 for PASID 0x00043. The entry gets handle 40 from
 the pool and lookups taken after the command completes use it. Handle 17's
-request in entry 9 is marked to drop its fill, and its waiters are answered
-REBOUND. When entry 9 has retired and no lookup of handle 17 is in S2 to S4,
-the sweep clears handle 17's ways, and handle 17 goes back to the pool.
+request in entry 9 is discarded at once, and its waiters are answered
+REBOUND. Its completion, when it comes, fails check 1 and is counted in
+DROP_COUNT. Once no request of handle 17 is in flight and no lookup of it is
+in S2 to S4, the sweep clears handle 17's ways, and handle 17 goes back to
+the pool.
 
 Throughput
 ----------
@@ -720,16 +785,32 @@ The other work takes slots as follows.
        handle would otherwise be reused with entries left
 
 With a fraction m of lookups missing and no joins, n lookups use about
-n (1 + 2m) slots, which is one lookup per core cycle less the fill cycles.
-At 10% misses that is 83% of the hit-only rate. A forced sweep costs 6.25% of
-the slots for as long as it lasts, at most 4,096 core cycles a pass.
+n (1 + 2m) slots, so with both ports busy the rate is about 1 / (1 + 2m)
+lookups a core cycle, one lookup per core cycle less the fill cycles. At 10%
+misses that is 83% of the hit-only rate. A forced sweep costs 6.25% of the
+slots for as long as it lasts, at most 4,096 core cycles a pass.
 
-The replay queue holds 64 lookups, and every busy OST entry has at least one
-of them as a waiter, so normal traffic uses at most 64 OST entries. For a
-completion round trip of L core cycles, the ports can sustain at most 64 / L
-misses a core cycle before ready falls. At 10% misses on both ports that
-allows L up to 640 core cycles (about 600 ns). The mixed workload in the
-testbench must state the round trip that it uses.
+The slots let misses through at m / (1 + 2m) a core cycle, which is never
+more than one in three core cycles. The completion path checks one
+completion every three core cycles and the request path sends one request
+every three, so neither sets the rate. The two fill contexts let the next fill
+read its set while the previous one waits for its write slot, so the fill
+slots themselves are the limit.
+
+The replay queue holds 64 lookups, and every OST entry in flight or resolved
+has at least one of them as a waiter, so at most 64 requests are in flight
+and the in-flight page table's 64 places hold them all. A held entry has no
+waiter and is not allocated, so a request that the host never answers takes
+one entry out of use until a core reset. The ports take a lookup only while
+the queue's words, the held entries, the lookups in the ports and in S1 to
+S4, and the four that the ports may still take before their ready falls come
+to at most 63, so a miss always finds a word and, with no more than 63
+entries busy or held, a place with a free entry. At full rate about ten
+words are kept for lookups on their way, so for a completion round trip of
+L core cycles the ports sustain about 54 / L misses a core cycle before ready
+falls. At 10% misses on both ports the rate stays within a few points of its
+short-trip value up to L = 640 core cycles (about 600 ns). The mixed workload in the testbench must state the round
+trip that it uses.
 
 Floorplan
 ---------
@@ -847,7 +928,7 @@ Bands
        AXI4-Lite slave and CSRs, security port, sweep engine, and the OST and
        replay-queue register files (FN, pin edges facing east)
    * - centre
-     - S3 and S4, the fill path, the miss table and its CAM
+     - S3 and S4, the fill path, the miss table and its in-flight page table
 
 The south band is the 42.0 um macro height plus halos, which leaves about
 75 um for the centre and the north band. Four way pairs at 60 um pitch leave
@@ -911,7 +992,8 @@ Size
    * - PASID table and its search, 64 entries
      - 2,200
      - 6,400
-   * - OST status and generations, in-flight CAM, replay control, timeout
+   * - OST status and generations, in-flight page table, replay control,
+       timeout
      - 5,100
      - 12,500
    * - TLP transmit and receive, builder, parser, invalidation
@@ -929,8 +1011,8 @@ Size
 
 The flop counts in Memories come out above two rows of this table. The
 binding needs 40 bits an entry (2,560 flops at 64 entries), and the OST state
-with the first waiter is 6,016 flops before the CAM. The table is an
-estimate, and the first synthesis replaces it.
+with the first waiter is 6,144 flops before the in-flight page table. The
+table is an estimate, and the first synthesis replaces it.
 
 The first synthesis gave 85,226 cells at 64 entries and 72,229 at 32, and
 79,623 after the testbench fixes (runs record of the first synthesis). The

@@ -11,13 +11,13 @@ Message model
 ``protocol/atc_messages.m`` follows the messages between the DMA engines, the block, the host and the security manager, with each block action taken as one step. It contains:
 
 * the two lookup ports, with a window between the binding search (S2) and the decision (S4) in which other messages can arrive,
-* the OST with generations, stale and drop marks, the in-flight page CAM and the replay queue,
+* the OST with generations, stale and drop marks, and the replay queue, where a miss joins any request in flight for its page (a place for every entry),
 * Translation Requests, which need a non-posted credit, and Translation Completions on an unordered receive link, with duplicates,
 * the host page table, which can remap a page or merge both pages into one large page and then sends an Invalidate Request,
 * the invalidation buffer, walk, fill drain, the drain handshake with both engines (``lkpN_inv_req``, ``lkpN_inv_done``) and the Invalidate Completion,
 * epoch advance on leaving RUN, the purge acknowledge and the sweep,
 * rebinding with handle retirement,
-* completion timeout and core reset.
+* a completion timeout that may fire at any step while a request is sent, and the core reset as one step.
 
 The checks are:
 
@@ -46,7 +46,7 @@ The checks are:
 Pipeline model
 --------------
 
-``protocol/atc_pipeline.m`` follows the core pipeline cycle by cycle for one port: S1 slot selection, the S2 SRAM access, the S3 compare against the live epoch and RUN state, and S4 way select, response and miss handling, with the response register behind S4. Fill, walk and sweep each take a read slot and a later write slot, and a write waiting for its slot takes S1 ahead of anything else. Otherwise the model lets S1 take any ready source in any cycle (port lookup, replay head, fill read, walk read, sweep read or nothing), which covers every fixed arbitration order. The OST, CAM, replay queue, TDI state, invalidation engine and the engine drain are all cycle-accurate. Lookups are admitted only while the replay queue and OST have room for every lookup already in the pipeline, as in the plan.
+``protocol/atc_pipeline.m`` follows the core pipeline cycle by cycle for one port: S1 slot selection, the S2 SRAM access, the S3 compare against the live epoch and RUN state, and S4 way select, response and miss handling, with the response register behind S4. Fill, walk and sweep each take a read slot and a later write slot, and a write waiting for its slot takes S1 ahead of anything else. Otherwise the model lets S1 take any ready source in any cycle (port lookup, replay head, fill read, walk read, sweep read or nothing), which covers every fixed arbitration order. The OST with its join search, the replay queue, TDI state, invalidation engine and the engine drain are all cycle-accurate. Lookups are admitted only while the replay queue and OST have room for every lookup already in the pipeline, as in the plan.
 
 The checks are the data, duplicate-tag, overflow and liveness checks of the message model, applied at each clock edge.
 
@@ -119,6 +119,12 @@ What the models leave out
 * More than one outstanding Invalidate Request from the host.
 * Completion stream, T bit and integrity errors, which end like a timeout (an error to every waiter). Status codes are merged into one error outcome.
 * Clock crossings and the AXI4-Lite and security ports' handshakes.
+* The completion timer's start and stop. A timeout may fire at any step while a request is sent (or served, in the pipeline model), which covers any timer, but neither model has the transmit queue or a completion waiting inside the block.
+* Held entries. Both models free the entry of a timed-out or discarded request once its waiters have left, and the message model loses the old completion at the generation wrap (``LATE_COMPLETION_BOUNDED``), so the rule that holds such an entry until its completion has been checked is not in either model.
+* Discarding at once. An invalidated request keeps a drop mark in both models, and a purged one a stale mark, and it resolves only when its completion comes or it times out, where the design retires both at once. The message model retires a rebound handle's requests at once, as the design does.
+* The in-flight page table's 64 places, each shared by entries i and i + 64, and round-robin allocation. Both models search every OST entry for a join and allocate the lowest free entry.
+* The two fill contexts and the three-cycle completion check. The pipeline model has one set, where fills go in order as in the design, so one fill at a time is between its read and write slots (``ONE_FILL_AT_A_TIME``). Overlapping fills of different sets are not modelled, and a completion is checked in one step.
+* The reset synchronizers. The message model's core reset is one step, as every core register takes it at one edge.
 
 Findings
 --------
@@ -133,19 +139,19 @@ Each finding is a rule for the specification and the RTL. Where a run showed the
      - rule
    * - A completion that was late for a timed-out request, with a core reset in between, fills a later request on the same OST entry. The reset advanced the generation a second time, so the tag came round.
      - message model trace (``LATE_COMPLETION_BOUNDED`` off)
-     - Generations only help if a tag cannot recur within a completion's lifetime. The OST allocates entries round-robin, not lowest free first, so one index is reused only after 128 allocations and a 14-bit tag only after 16,384. The specification states that a completion arriving later than that is outside the block's guarantee.
+     - Generations alone only help if a tag cannot recur within a completion's lifetime. The OST allocates entries round-robin, not lowest free first, so an index is reused only after many allocations. An entry that retires before a completion with its tag has been checked is held until that completion comes, so no completion of a retired request can match another request. A core reset frees held entries, and a completion of a request sent before it could match again only once its entry has been allocated about 127 times since. The model does not hold entries and loses the late completion at the wrap instead.
    * - A fill's answer to its first waiter is formed in S4, two cycles after the write slot. With a leave-RUN in between it returned an old-epoch translation.
      - pipeline model trace (``S4_CHECKS_HIT_EPOCH`` off)
      - S4 checks the live epoch and RUN state for every OK response, hits and fill answers alike, and answers ``STATUS_NOT_RUN`` when they fail. The plan checked only misses there.
    * - Two fills for the same page read the set before either wrote it, chose different ways, and left one tag in two ways.
      - pipeline model trace (``ONE_FILL_AT_A_TIME`` off)
-     - Only one fill is between its read and write slots at a time. The next fill read waits until the previous fill write has passed S2. The in-flight CAM also keeps matching a request until its fill has been written.
+     - Two fills of one set go in order: the younger reads the set only after the older has written it. The in-flight page table also keeps matching a request until its fill has been written. The model has one set, so in it every fill read waits for the previous fill write.
    * - An Invalidate Request for a PASID that was just rebound walks only the new handle, so the retired handle's ways keep a translation that the host has invalidated.
      - message model trace, with an earlier form of the data check
      - Every hit checks that its handle is still bound (not only a miss), so the retired handle's ways cannot be reached, and the sweep clears them before the handle is reused.
    * - A request for a small page can be answered with a large page that covers an invalidated page next to it.
      - message model (``INV_MATCHES_ANY_SIZE``), no trace run
-     - An Invalidate Request drop-marks every in-flight request of its handle whose page lies in the range under the largest page size, since the completion's size is not known yet. Accepted fills are matched by their own size.
+     - An Invalidate Request discards every in-flight request of its handles, whatever its page, since the completion's size is not known yet (the models drop-mark them). Accepted fills are matched by their own size.
    * - A lookup that read the set before the walk's write can still be in S3 or S4, or in the response register, when the engines are asked to drain.
      - pipeline model (``INV_WAITS_FOR_PIPELINE``), no trace run
      - ``lkpN_inv_req`` is raised only once every lookup and fill answer that entered S1 before the walk's write slot has been presented on its port.
@@ -158,9 +164,9 @@ Each finding is a rule for the specification and the RTL. Where a run showed the
    * - A core reset clears the invalidation buffer, so a buffered Invalidate Request is never answered.
      - decided while writing the message model
      - The integration notes state that a core reset loses buffered Invalidate Requests and the host must send them again. The model's host does so.
-   * - A stale or drop-marked request still matched the CAM, so a new lookup would join a request whose fill cannot land.
+   * - A stale or drop-marked request could still be joined, so a new lookup would wait on a request whose fill cannot land.
      - decided while writing the message model
-     - Stale and drop-marked requests leave the CAM at once.
+     - A discarded request retires at once and leaves the in-flight page table. In the models, stale and drop-marked requests leave the join search at once.
 
 Testbench cases
 ---------------
@@ -174,8 +180,8 @@ Each case below comes from a finding above, and the testbench must run it.
      - scenario
      - expected outcome
    * - ``late_completion_after_reuse``
-     - Time out a request, let its OST entry be reused, then deliver the old completion. Repeat with a core reset after the timeout.
-     - The old completion is dropped as an unknown tag and the new request fills from its own completion.
+     - Time out a request and deliver its completion after many other requests. Repeat with a core reset after the timeout, delivering the old completion once a new request holds its OST index.
+     - The old completion is dropped as an unknown tag, and every other request fills from its own completion.
    * - ``ost_round_robin``
      - Miss, complete and retire on one entry repeatedly with the rest of the OST free.
      - Consecutive requests use consecutive OST indices.
@@ -210,4 +216,4 @@ Each case below comes from a finding above, and the testbench must run it.
 Open items
 ----------
 
-The committed message run leaves out the core reset, rebinding, the epoch wrap and duplicate completions, and the committed pipeline run has no liveness check. The extra runs in the table explored the core reset and the epoch wrap without a safety error but did not finish their liveness proofs, and the rebinding run did not finish. So the rules about generations, rebinding and the epoch wrap rest on the counterexamples that led to them and have no complete clean run behind them. The ``INV_MATCHES_ANY_SIZE`` and ``INV_WAITS_FOR_PIPELINE`` rules have not been shown to fail with their switch off.
+The committed message run leaves out the core reset, rebinding, the epoch wrap and duplicate completions, and the committed pipeline run has no liveness check. The extra runs in the table explored the core reset and the epoch wrap without a safety error but did not finish their liveness proofs, and the rebinding run did not finish. So the rules about generations, rebinding and the epoch wrap rest on the counterexamples that led to them and have no complete clean run behind them. The ``INV_MATCHES_ANY_SIZE`` and ``INV_WAITS_FOR_PIPELINE`` rules have not been shown to fail with their switch off. The held entries, the completion timer, the in-flight page table's 64 places, the two fill contexts and the reset synchronizers are in neither model, and rest on the bench tests ``late_completion``, ``timer_transmit``, ``timer_receive``, ``misses_in_flight``, ``fill_rate`` and ``reset_assertion``.

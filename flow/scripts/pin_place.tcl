@@ -11,8 +11,9 @@ set die_bottom [expr {double([$die yMin]) / $dbu}]
 set die_top [expr {double([$die yMax]) / $dbu}]
 
 # Port lists
-# Ports of a group are ordered by name, then bit, so each bus runs in
-# ascending bit order.
+# A group's one-bit ports come first, in name order, and its buses then
+# interleave by bit: bit 0 of every bus in name order, then bit 1, and so on.
+# The sort by bit is stable, so each bus still runs in ascending bit order.
 proc ports_matching {patterns} {
   set found {}
   foreach bterm [[ord::get_db_block] getBTerms] {
