@@ -312,3 +312,74 @@ finding below is carried by release 2.2's settings, checks or runs.
      - Each group has an AO22 and inverters for one.
      - Own check ``sp-check-spares`` (the group mix) with its
        ``missing_xor`` and ``mix_wrong`` bad cases.
+
+Repairs of release 2.3
+----------------------
+
+The repaired completion timer, held entries, fill contexts, in-flight page
+table and reset synchronizers were reviewed the same way, against the
+requirements, the plan and the interface alone. Two of the findings were
+faults of the reviewed plan, and the plan now carries their fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - T1
+     - Entries 63 and 127 are held, 62 requests are in flight and the replay
+       queue has room. A miss allocates entry 62, and the next miss, or a
+       replay that misses again, finds entry 126 unusable because its
+       partner is in flight, and no other entry usable.
+     - high
+     - The ports take a lookup only while the replay queue's words, the held
+       entries, the lookups in the ports and S1 to S4, and the four the
+       ports may still take come to at most 63. Every entry in flight or
+       resolved has a waiter in the queue, so at most 63 entries are busy or
+       held, and some place always has a free entry and none in flight.
+     - RTL assertions that a miss allocates only a usable entry and that no
+       word is written to a full replay queue, in every run; bench tests
+       ``misses_in_flight`` and ``late_completion``.
+   * - T2
+     - A completion passes the tag check, and its request is discarded in
+       the next cycle, before the fill context takes it. Nothing marks the
+       completion, and it fills the cache and answers a waiter that also
+       replays.
+     - high
+     - No change: the status check reads the entry again, and a discard in
+       that cycle drops the completion. An accepted entry stays in flight
+       while its fill is in progress, so a purge or a rebinding resolves it
+       and its context drops the fill, and an invalidation whose range
+       covers the page drops it.
+     - ``+test=invalidation``, ``+test=purge``, ``+test=rebind+pool_empty``
+       and ``+test=random +seed=1``.
+   * - T3
+     - A request offered on a stalled ``tlp_tx`` is discarded by a purge,
+       and the purge is acknowledged. When ``tlp_tx_ready`` rises, the
+       request still leaves on the TDI's stream.
+     - medium
+     - None in this release: the request carries no translation, and its
+       completion is dropped at the tag check and releases the held entry.
+       Listed as open in the README.
+     - none
+   * - T4
+     - The core reset's synchronizer resolves late at release, so the first
+       credit pulse in the cycle that ends on the third edge is lost, and a
+       request never times out while it waits for credit.
+     - medium
+     - The interface gives the fourth edge when the first stage resolves
+       late, and asks the controller to grant its credits after it.
+     - Bench test ``reset_assertion`` (assertion side only).
+   * - T5
+     - The core reset drove the dev and sec synchronizers, so the dev
+       domain took it at its own third edge, two to three core cycles after
+       the core, and a lookup port could take a request for a core already
+       in reset.
+     - low
+     - The core's synchronized reset is ORed into the dev and sec resets, so
+       those domains take it at their first edge after the core's second.
+     - Bench test ``reset_assertion``.
