@@ -54,7 +54,7 @@ checks, or the layout run whose record in ``runs/`` gives the figure.
        of the power-on reset (final form in R12). The core reset also drives
        the dev and sec synchronizers, and its minimum length covers four sec
        cycles.
-     - Run ``+test=resets`` and ``+test=reset_lengths``. A core reset alone in mid-traffic, at its minimum
+     - Runs ``+test=resets+reset_assertion`` and ``+test=reset_lengths``. A core reset alone in mid-traffic, at its minimum
        length, with assertions that no port takes a transfer and no response
        or acknowledge is given during the reset. Four-state simulation after
        the power-on reset shows no unknown control output.
@@ -66,7 +66,7 @@ checks, or the layout run whose record in ``runs/`` gives the figure.
      - After a core reset the block clears the valid bit of all 256 sets,
        four ways in one slot, and the lookup ports stay not ready until the
        walk ends.
-     - Run ``+test=resets``. Fill, core reset, bind a different PASID, look up
+     - Run ``+test=resets+reset_assertion``. Fill, core reset, bind a different PASID, look up
        the old page, and see a miss. No lookup is taken before STATUS ready.
    * - R4
      - A binding entry is rewritten for another PASID while a request is in
@@ -202,9 +202,10 @@ checks, or the layout run whose record in ``runs/`` gives the figure.
        latency. Only the power-on reset clears the generations, so the
        host's outstanding requests must have been discarded before a
        power-on reset, as the integration notes require.
-     - Bench test ``reset_assertion`` (run ``+test=resets+reset_assertion``),
-       and ``+test=protocol``. Request in flight, core reset, a new request
-       allocated to the same entry, then the old completion. It is dropped.
+     - Runs ``+test=resets+reset_assertion`` and ``+test=protocol``: request
+       in flight, core reset, a new request allocated to the same entry, then
+       the old completion, which is dropped. Bench test ``reset_assertion``
+       checks the edge at which each domain takes its reset.
    * - R15
      - An Invalidate Completion was sent while a DMA engine could still use a
        translation that it had received before the invalidation.
@@ -212,7 +213,7 @@ checks, or the layout run whose record in ``runs/`` gives the figure.
      - Each lookup port has a drain handshake (``lkpN_inv_req``,
        ``lkpN_inv_done``) that must finish on both ports before the
        completion. A dev reset counts as done.
-     - Run ``+test=invalidation`` and ``+test=resets``. With ``lkpN_inv_done`` held back on one port, no
+     - Runs ``+test=invalidation`` and ``+test=resets+reset_assertion``. With ``lkpN_inv_done`` held back on one port, no
        Invalidate Completion is sent until both ports have answered. A dev
        reset during the drain releases it.
    * - R16
@@ -234,7 +235,7 @@ checks, or the layout run whose record in ``runs/`` gives the figure.
      - high
      - The fill compares under the larger of the two sizes and clears every
        other way that overlaps the new entry.
-     - Run ``+test=misses``. A 4 KiB fill, then a 2 MiB fill covering it in the
+     - Run ``+test=misses+fill_rate+misses_in_flight``. A 4 KiB fill, then a 2 MiB fill covering it in the
        same set, and the reverse order. Assertion that no lookup matches more
        than one way.
 

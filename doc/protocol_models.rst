@@ -216,4 +216,4 @@ Each case below comes from a finding above, and the testbench must run it.
 Open items
 ----------
 
-The committed message run leaves out the core reset, rebinding, the epoch wrap and duplicate completions, and the committed pipeline run has no liveness check. The extra runs in the table explored the core reset and the epoch wrap without a safety error but did not finish their liveness proofs, and the rebinding run did not finish. So the rules about generations, rebinding and the epoch wrap rest on the counterexamples that led to them and have no complete clean run behind them. The ``INV_MATCHES_ANY_SIZE`` and ``INV_WAITS_FOR_PIPELINE`` rules have not been shown to fail with their switch off. The held entries, the completion timer, the in-flight page table's 64 places, the two fill contexts and the reset synchronizers are in neither model, and rest on the bench tests ``late_completion``, ``timer_transmit``, ``timer_receive``, ``misses_in_flight``, ``fill_rate`` and ``reset_assertion``.
+The committed message run leaves out the core reset, rebinding, the epoch wrap and duplicate completions, and the committed pipeline run has no liveness check. The extra runs in the table explored the core reset and the epoch wrap without a safety error but did not finish their liveness proofs, and the rebinding run did not finish. So the rules about generations, rebinding and the epoch wrap rest on the counterexamples that led to them and have no complete clean run behind them. The ``INV_MATCHES_ANY_SIZE`` and ``INV_WAITS_FOR_PIPELINE`` rules have not been shown to fail with their switch off. The held entries, the completion timer, the in-flight page table's 64 places, the two fill contexts and the reset synchronizers are in neither model, and rest on the bench tests ``late_completion``, ``completion_timer``, ``misses_in_flight``, ``fill_rate`` and ``reset_assertion``.

@@ -75,14 +75,19 @@ AXI4-Lite master
 Security manager
   Presents one request at a time and predicts ``sec_ack_epoch``.
 
-Resets are driven by the tests. Each domain's reset takes effect at its
-first clock edge after the input falls, and from then until the domain's
-second edge after release (for the dev and sec domains, as long as the input
-is low when the core reset drives them) the bench requires its ports to be
+Resets are driven by the tests. Each reset input passes a two-stage
+synchronizer with no asynchronous set or reset, so a domain takes its reset
+at the third edge of its clock after the input falls. From that edge until
+the domain's second edge after release the bench requires its ports to be
 closed: ``tlp_tx_valid`` and ``tlp_rx_ready`` low for the core domain, every
 lookup port ready and response and every AXI4-Lite ready and valid low for
-the dev domain, and ``sec_ack`` low for the sec domain. After a core reset
-the lookup ports must stay not ready for the 256 cycles of the clearing walk.
+the dev domain, and ``sec_ack`` low for the sec domain. Under a core reset
+the bench counts the dev and sec domains' own edges and checks them closed
+from their own third edge after ``rst_core_n`` falls. The RTL closes them
+earlier, at their first edge after the core domain's second edge, which the
+check allows. The dev and sec ports are not checked at the release of a core
+reset. Instead the lookup ports must stay not ready for the 256 cycles of
+the clearing walk.
 What an agent had in flight when its domain was reset is dropped, and a
 response to a lookup taken before a dev or core reset fails the run. No
 output is judged before the first power-on reset has been asserted for 16
@@ -130,7 +135,8 @@ which the response was captured, gives that response. In detail:
        the window
    * - TIMEOUT
      - the host ignored or held a request for the page for at least the
-       programmed timeout, and the response comes no earlier than that
+       programmed timeout after the request's transfer on ``tlp_tx``, and
+       the response comes no earlier than that
    * - REBOUND
      - the lookup's binding was rewritten while it waited
 
@@ -169,7 +175,7 @@ no output that marks the event:
    * - timeout upper bound
      - 40
      - the entry retires no later than twice the programmed time after the
-       request was sent, plus the response path
+       request's transfer on ``tlp_tx``, plus the response path
 
 Other checks
 ------------
@@ -189,7 +195,8 @@ Other checks
        used, and never for a TDI out of RUN
      - Translation Request and Completion; Security port
    * - no second request for a page of a handle while one is in flight, and
-       no OST index reused while its request may still be answered
+       no OST index reused while its request is in flight (before its
+       completion, discard or timeout)
      - Lookup flow; Translation Request and Completion
    * - a Translation Request on an OST index never repeats the tag of the
        last request on that index, because every retirement advances the
@@ -252,27 +259,55 @@ findings are those of *Holbeach-ATC design review*.
      - both ports offered a lookup every dev cycle: 1,000 dev cycles of hits
        on a filled cache (``lookup_rate_pct``, one lookup per core cycle
        required), uncontended hit latency on each port, then 1,000 dev
-       cycles with 6% misses and one 4 KiB invalidation against one lookup
-       per cycle less two slots per fill, one per further waiter and one per
-       set walked; HIT_COUNT over the hit window
+       cycles with 6% misses, completions 30 to 120 core cycles after their
+       requests and one 4 KiB invalidation against one lookup per cycle
+       less two slots per fill, one per further waiter and one per set
+       walked; HIT_COUNT over the hit window
      - Latency and throughput
      - R8
-   * - ``+test=misses``
+   * - ``+test=misses+fill_rate+misses_in_flight``
      - random traffic with completions out of order and duplicates, pages
        of 4 KiB, 8 KiB, 16 KiB, 2 MiB, 4 MiB, 1 GiB and 4 GiB, every
        permission case, NO_BINDING, NOT_RUN without a request, one request
        for several waiters on both ports in one dev cycle, a 2 MiB fill
        into a set holding a 4 KiB entry it covers and the reverse, more
-       pages in one set than ways, HIT_COUNT and MISS_COUNT
-     - Lookup flow; Requests that meet
-     - R17
-   * - ``+test=completions``
+       pages in one set than ways, HIT_COUNT and MISS_COUNT; then
+       ``fill_rate``: both ports offer a lookup every dev cycle on 32 cached
+       pages, with 20% and then 50% of the lookups missing on pages not
+       cached, and every request is answered 50 core cycles after it
+       leaves. The rate over 5,000 core cycles must be within 5 points of
+       the slot cost 1 / (1 + 2m), with one request per miss. Then
+       ``misses_in_flight``: the same at 10% misses with round trips of 50
+       and 640 core cycles and at 5% with 640, each within 5 points of the
+       slot cost, the 640-cycle rate at 10% within 5 points of the 50-cycle
+       one, and MISS_COUNT rising by one per request
+     - Lookup flow; Latency and throughput; Requests that meet
+     - R17, T1
+   * - ``+test=completions+completion_timer+late_completion``
      - each failing completion check on both ports' waiters, a tag never
-       issued, a duplicate carrying another page, the timeout bounds, and twice a
-       stale completion arriving while a new request holds its OST entry,
-       DROP_COUNT
+       issued, a duplicate carrying another page, the timeout bounds,
+       DROP_COUNT, and twice the completion of a timed-out request
+       delivered after 140 further requests. Its entry is held until that
+       completion comes and is not reused, so the loop that waits for a new
+       request on the entry ends after 140 requests, and the case of a
+       stale completion meeting a new request on its entry no longer
+       occurs. Then ``completion_timer`` at a timeout of 128 core cycles:
+       with no credit granted, a lookup is not answered for 600 cycles and
+       no request is sent, and once credit comes one request is sent and
+       the lookup gets OK; a request offered on a stalled ``tlp_tx`` for
+       900 cycles, with a second lookup of its page taken on the other port
+       meanwhile, neither answered during the stall and both answered OK
+       from one request, DROP_COUNT unchanged; 13 completions taken on
+       ``tlp_rx`` while an Invalidate Request for a binding with an entry in
+       every set keeps the block busy, each lookup whose completion came
+       within the timeout answered OK. Then ``late_completion``: a request
+       times out with its completion kept by the host, 16,500 further
+       requests are answered two cycles after they leave (about 130
+       allocations of every other entry), none may use the held OST index
+       or tag, and the late completion is dropped (DROP_COUNT up by one)
+       and its page then misses and fills from its own request
      - Translation Request and Completion
-     - R1
+     - R1, T1
    * - ``+test=invalidation``
      - no credit ever granted: the request waits while 8 Invalidate
        Requests are taken and completed; 8 taken while ``tlp_tx`` is
@@ -332,14 +367,25 @@ findings are those of *Holbeach-ATC design review*.
        back behind another
      - AXI4-Lite registers; Clocks and phase; Resets
      - R9
-   * - ``+test=resets``
+   * - ``+test=resets+reset_assertion``
      - each reset alone in mid-traffic with an access in the first cycle
        after it; dev reset with requests in flight that still fill; dev
        reset during a drain; sec reset with a purge in flight; core reset
        with a request outstanding, a new PASID on the old page, and the old
-       completion arriving when a new request holds its OST index
+       completion arriving when a new request holds its OST index; then
+       ``reset_assertion``, with each input falling at 0.07, 0.38, 0.62 or
+       0.93 of a core cycle in turn: ``rst_dev_n`` in each core cycle of a
+       clk_dev period while both ports stream hits, the ports still ready
+       after the first two clk_dev edges and closed after the third;
+       ``rst_sec_n`` in each core cycle of a clk_sec period with an
+       acknowledge due at the first or second clk_sec edge, which must
+       still come with the predicted epoch, and no acknowledge after the
+       third; ``rst_core_n`` with a Translation Request offered on a stalled
+       ``tlp_tx``, which must stay offered through the second core edge and
+       be withdrawn with ``tlp_rx_ready`` low after the third, the dev ports
+       closed after their own third edge; and a lookup after the resets
      - Resets
-     - R2, R3, R14, R15
+     - R2, R3, R14, R15, T4, T5
    * - ``+test=reset_lengths``
      - power-on reset at 40 cycles; core, dev and sec resets and all three
        at their minimum lengths at each core cycle of a clk_sec period with
@@ -364,9 +410,12 @@ findings are those of *Holbeach-ATC design review*.
        (``back_to_back_fills_same_set``), a first waiter's completion at 16
        offsets around a purge (``fill_answer_across_leave_run``,
        ``hit_across_leave_run``), a purge acknowledged within 1,000 cycles
-       with both ports saturated (``purge_under_saturation``), stale
-       completions after many reuses and after a timeout and a core reset
-       (``late_completion_after_reuse``), and a core reset with Invalidate
+       with both ports saturated (``purge_under_saturation``), the
+       completion of a timed-out request delivered after 200 further
+       lookups, and again after a core reset once a new request holds its
+       OST index (``late_completion_after_reuse``; without the core reset
+       the entry is held and no longer reused, so the first case now checks
+       only the drop), and a core reset with Invalidate
        Requests buffered (``core_reset_with_buffered_invalidate``)
      - Requests that meet; Invalidation; Resets
      - R1, R6, R13, R14
@@ -379,17 +428,21 @@ findings are those of *Holbeach-ATC design review*.
    * - ``+test=tables``
      - a completion followed by an Invalidate Request for another page of
        its PASID, on each of the first 24 OST entries; two 4 KiB pages of
-       one set that differ only in address bit 37; a second miss on a page
-       that is not tracked because the in-flight page table is full; two
-       pages missed twice each on alternate slots for 100 rounds; every OST
-       entry retired by a failed completion and then taken by misses that
-       wait on untracked requests; every OST index in turn holding an
-       untracked request with a second miss on its page, in rounds that
-       aborted fillers move onto indices not yet reached; binding commands
-       at indexes 32 and 40;
-       all 32 bindings written, read back and used; 200 rebindings at random
-       while both ports hit, each checked for a fresh handle that reads back
-       the same
+       one set that differ only in address bit 37; 16 requests held and a
+       17th page missed three times, with 17 requests sent; two pages
+       missed twice each on alternate slots for 100 rounds; every OST entry
+       retired by a failed completion; every OST index in turn holding a
+       request with a second miss on its page, in rounds that aborted
+       fillers move onto indices not yet reached; two rounds of 16 held
+       requests and 8 pages missed twice, with 24 requests sent; binding
+       commands at indexes 32 and 40; all 32 bindings written, read back
+       and used; 200 rebindings at random while both ports hit, each
+       checked for a fresh handle that reads back the same. The rounds with
+       held requests were written for a full in-flight page table, in which
+       a second miss met an untracked request or was deferred. The table
+       now has a place for every request in flight and no miss is deferred,
+       so those rounds no longer reach that case, and every second miss
+       joins its page's request
      - AXI4-Lite registers; Lookup flow; Invalidation
      - R4, R13
 
@@ -442,9 +495,62 @@ Figures
    * - ``mixed_bound_pct``
      - ``+test=workload``
      - the rate the interface allows in that window
+   * - ``rate_miss_20_trip_50_pct``, ``rate_miss_50_trip_50_pct``
+     - ``+test=misses+fill_rate+misses_in_flight``
+     - lookups taken per core cycle, in percent, over 5,000 core cycles
+       with both ports offering a lookup every dev cycle, 20% or 50% of
+       them misses, and a completion round trip of 50 core cycles
+   * - ``rate_miss_10_trip_50_pct``, ``rate_miss_10_trip_640_pct``,
+       ``rate_miss_5_trip_640_pct``
+     - ``+test=misses+fill_rate+misses_in_flight``
+     - the same at 10% misses with round trips of 50 and 640 core cycles,
+       and at 5% misses with 640
 
 The workload run is a few thousand core cycles long and its activity is the
 one used for power.
+
+The rates with misses below come from a bench run of the repaired RTL at
+941 ps, made before the release run and without a run number, in which
+every run passed. The release run's figures will be the reference. The
+bench's notes give one decimal, and its figure lines round to a whole
+percent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - misses
+     - round trip (core cycles)
+     - rate (%)
+     - slot cost (%)
+   * - ``fill_rate``
+     - 20%
+     - 50
+     - 71.4
+     - 71.4
+   * - ``fill_rate``
+     - 50%
+     - 50
+     - 50.0
+     - 50.0
+   * - ``misses_in_flight``
+     - 10%
+     - 50
+     - 83.3
+     - 83.3
+   * - ``misses_in_flight``
+     - 10%
+     - 640
+     - 79.4
+     - 83.3
+   * - ``misses_in_flight``
+     - 5%
+     - 640
+     - 90.9
+     - 90.9
+
+At a 640-cycle round trip and 10% misses the rate is 3.9 points under its
+50-cycle value, inside the 5 points that the test allows.
 
 Scan shift and four-state checks
 --------------------------------
@@ -738,8 +844,19 @@ Not tested
 - Scan of release 1.1's two response registers, which are on no chain.
 - More than 8 Invalidate Requests outstanding, and more than 255 credits,
   which are outside the contract.
-- A completion delayed past 128 retirements of its own OST entry, which the
-  design does not exclude (finding R1).
+- A completion delayed past a core reset and about 127 further allocations
+  of its OST entry. Across a core reset the design protects it only by the
+  generation, as *Holbeach-ATC interface and behaviour*, section Resets,
+  states.
+- A request that the host never answers keeps its entry held until a core
+  reset. That no request takes the held entry is tested for one entry only
+  (``late_completion``), and the rate with many entries held is not
+  measured.
+- The fourth clock edge of a domain after its reset input falls, in
+  ``reset_assertion``. That test checks the ports at the third edge itself
+  and hands the domain to the bench's closed-port check after the second,
+  which then applies from the fifth. The other reset tests check from the
+  third edge on.
 - A write to BIND_CMD while a command is busy is made with the pool empty
   (``pool_empty``) and back to back behind another (``responses``). A second
   command carried out after the first would write the same entry with the
@@ -757,10 +874,18 @@ Not tested
   apart from a legal one. Only one presented after the acknowledge fails.
 - The 1,000-cycle bound on a purge acknowledge under saturation is the
   bench's own. The interface gives no number.
-- Consecutive OST indices are a finding of the protocol models that the
-  interface does not state yet. Two checks rest on it: ``ost_round_robin``
-  and the ``+test=tables`` rounds over untracked requests, which fail if
-  fewer than all 128 indices carry one, so an entry that is never freed
-  shows there. The generation check of ``ost_round_robin`` also rests on
-  nothing before it retiring an entry without a request (no deferred miss,
-  discard or timeout), which holds for that opening sequence only.
+- The OST allocation order is checked only where a test depends on it. The
+  interface gives it as the next usable entry after the last one
+  allocated, an entry being usable when it is free and its partner (the
+  entry 64 above or below it) has no request in flight. Two checks rest on
+  that rule: ``ost_round_robin``, which expects consecutive indices for
+  single misses with no entry held, and the ``+test=tables`` rounds that
+  place a request on every OST index, which fail if fewer than all 128
+  carry one, so an entry that is never freed shows there. The loops in the
+  ``completions``, ``resets`` and ``protocol`` tests that wait up to 140
+  requests for a given index assume it too, but only note an index not
+  reached. No test checks which entry is taken when the partner
+  rule skips one. The generation check of ``ost_round_robin`` rests on
+  every retirement since the power-on reset being that of a request, which
+  holds because every allocation sends a request and no core reset comes
+  before that sequence.
