@@ -346,7 +346,9 @@ request was discarded when its TDI left RUN. A completion with neither R nor W
 set retires the request without a fill, and its waiters are answered
 NO_PERMISSION. An accepted completion fills the cache: the fill reads the set
 and then writes it, updating a way that holds the same page in place, else
-taking a free way, else the set's round-robin victim. The fill compares under
+taking a free way (the lowest), else the set's round-robin victim, which
+starts at way 0 after a core reset and moves to the next way each time a
+fill takes it. The fill compares under
 the larger of the cached and incoming page sizes and clears every other way
 that overlaps the new entry, so one lookup never matches two ways.
 
