@@ -185,8 +185,11 @@ sp-own-checks: sp-flow $(SIGNED_DEF)
 	  else echo "FAIL  $$check"; status=1; fi; \
 	done; exit $$status
 
+# Release 2.3's SLVT goal (signoff/holbeach_atc_fast_spares.toml says why)
+SP_SLVT_SHARE := 0.20
+
 sp-check-vt: sp-flow
-	$(PYTHON) $(PROJECT_DIR)/scripts/check_vt.py --def $(SP_DEF) --max-share $(LP_SLVT_SHARE)
+	$(PYTHON) $(PROJECT_DIR)/scripts/check_vt.py --def $(SP_DEF) --max-share $(SP_SLVT_SHARE)
 
 # Hand-off views of release 2.2: release 2.1's set and the spare inventory
 .PHONY: views-fast-spares
