@@ -31,16 +31,17 @@ bench:
 function:
 	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
-# What CI runs on every landing: release 1.0's checks, release 1.1's bench on
-# the patched copy, and release 2.2's bench at 833 ps and its layout up to the
-# early sign-off. Release 2.0's part (ci-fast) and release 2.1's (ci-fast-lp)
-# left CI to keep it near 20 minutes, since release 2.2 runs the same bench
-# and checks on its own layout.
+# What CI runs on every landing, all on release 2.3: its lock, design, bench,
+# coverage and mutants on the patched copy at 833 ps, the stale-patch check,
+# the floorplan bad cases, and its layout up to global placement with the
+# placed checks, equivalence and the early sign-off. The parts of releases
+# 1.0 to 2.2 left CI with release 2.3, since their RTL is no longer the
+# project's; they run at their tags.
 # Each part's output goes to the screen and to build/ci/PART.log; the run
 # ends with a line for each part and, for a part that failed, the lines of
 # its log that name a failure and its last lines, so that the end of CI's
 # output says which part failed and why.
-CI_PARTS := function eco-bench eco-patch-bad ci-flow ci-fast-spares
+CI_PARTS := sp-function eco-patch-bad sp-floorplan-bad sp-ci-placed
 CI_LOGS := build/ci
 
 ci:
@@ -62,6 +63,11 @@ ci:
 	  echo "== the end of its log:"; tail -n 12 $(CI_LOGS)/$$part.log; \
 	done; \
 	exit $$status
+
+# Release 2.3's bench, coverage and mutants
+.PHONY: sp-function
+sp-function: sp-design
+	signoff run signoff/holbeach_atc_fast_spares.toml -j 8 --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/sp_function
 
 # Whole sign-off of the final layout, then the project's own checks. An own
 # check that fails counts as open only where signoff/pending lists its key.

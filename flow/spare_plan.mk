@@ -21,7 +21,9 @@ export SPARE_MACRO_KEEP = 2.0
 # At least 1% of the layout's cells and of its cell area are spares. From
 # any row, the nearest group lies within one pitch north of the SRAM band,
 # and within 34 um in a channel, whose one group sits half way up. The cells
-# outside the inventory stay within release 2.0's cell area.
+# outside the inventory stay within release 2.0's cell area (12,855.2 um2)
+# grown by release 2.3's synthesized area over release 2.2's (17,292.0
+# against 16,104.9 in synthesis's own figure, 1.0737).
 export SPARE_MIN_SHARE = 0.01
 export SPARE_MAX_DISTANCE = 34
-export SPARE_AREA_OUTSIDE_MAX = 12855.2
+export SPARE_AREA_OUTSIDE_MAX = 13802.7

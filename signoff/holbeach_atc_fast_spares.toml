@@ -1,13 +1,13 @@
-# Release 2.2: release 2.1 laid out again with spare cells in its base
-# layers, so that a later logic fix can be made in the metal and via layers
-# alone. Release 2.1's sources, constraints, entries and targets.
+# Release 2.3: release 2.2's layout with the repaired RTL, spare cells in its
+# base layers, so that a later logic fix can be made in the metal and via
+# layers alone. Release 2.1's constraints, entries and targets.
 include = "signoff/holbeach_atc_fast.limits.toml"
 design = "build/fast_spares/design.json"
 # The routed constraints audit of releases 1.0 and 1.1 took about 2.1 hours
 # over 1,006 ports, so every time-out is five times the default.
 patience = 5
 
-# The layout signed off is the scripted ECO stage of release 2.2's flow.
+# The layout signed off is the scripted ECO stage of release 2.3's flow.
 # Trials of other layouts name them with -D layout=... -D synth=...
 [vars]
 layout = "build/fast_spares/flow/results/asap7/holbeach_atc/eco"
@@ -101,17 +101,21 @@ modes = ["shift"]
 period_ns = 0.833
 uncertainty_ns = [0.008, 0.02499]
 
-# Goals of release 2.2
-# Non-memory power is held to release 2.1's goal. Sign-off's cell area counts
-# the spares, so its goal is release 2.0's 12,855.2 um2 plus the spare
+# Goals of release 2.3, set before its layouts
+# The repaired RTL synthesizes to 7.37% more area than release 2.2's (17,292.0
+# against 16,104.9 in synthesis's own figure), most of it the 64-place
+# in-flight page table and the second fill context. Release 2.2's goals grow
+# by that share: non-memory power 26.0 mW to 27.9 mW, and the cell area
+# outside the spares 12,855.2 um2 to 13,802.7 um2 (an own check), so
+# sign-off's cell area, which counts the spares, 13,802.7 um2 plus the spare
 # inventory's area with its ties (319.59 um2 in 160 groups of the plan). The
-# cells outside the inventory stay at most 12,855.2 um2 by an own check, as
-# does the SLVT share at 17.9%.
+# SLVT share stays an own check, at 20%, two points over release 2.1's
+# goal for the paths that the new logic lengthens.
 [[goal]]
 figure = "non_memory_power_mw"
 value = "power_mw - macro_power_mw"
-max = 26.0
+max = 27.9
 
 [[goal]]
 figure = "cell_area_um2"
-max = 13174.79
+max = 14122.29

@@ -56,10 +56,19 @@ foreach bterm [$block getBTerms] {
 repair_design_helper
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_port_repair.rpt
+set report $::env(REPORTS_DIR)/congestion_post_port_repair.rpt
+
+# An incremental update spends at most three rounds on overflow, and in
+# release 2.3's layouts the repairs after global route left one edge a track
+# into its reserve, where the full route had left none. Such a route is
+# made again in full, with the full route's 50 rounds.
+if {[file exists $report] && [file size $report] > 0} {
+  file delete $report
+  global_route -congestion_iterations 50 -congestion_report_file $report
+}
 estimate_parasitics -global_routing
 
 # Detailed routing starts only from a global route with no overflow.
-set report $::env(REPORTS_DIR)/congestion_post_port_repair.rpt
 if {[file exists $report] && [file size $report] > 0} {
   error "global route ends with overflow (congestion_post_port_repair.rpt)"
 }

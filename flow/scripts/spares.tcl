@@ -143,7 +143,14 @@ proc snap {x y} {
   return [list $sx [$box yMin]]
 }
 
-# A point over a macro or a tap moves sideways to the nearest place that fits
+# Rows that a placed group takes, so that no later group lands on them
+proc take_place {x y} {
+  global group_width row_height
+  lappend ::blocked [list $x $y [expr {$x + $group_width}] [expr {$y + 2 * $row_height}]]
+}
+
+# A point over a macro, a tap or another group moves sideways to the nearest
+# place that fits
 proc find_place {cx cy limit} {
   global group_width row_height
   set x0 [expr {$cx - $limit - $group_width}]
@@ -188,6 +195,7 @@ for {set j 0} {$j < $grid_rows} {incr j} {
       continue
     }
     lappend points [list [format g%02d [llength $points]] {*}$placed north]
+    take_place {*}$placed
   }
 }
 
@@ -216,6 +224,7 @@ foreach way {0 1 2 3} {
     error "Spares: no room in way $way's channel"
   }
   lappend points [list c$way {*}$corner channel]
+  take_place {*}$corner
 }
 
 # Clock domain and place of every register
