@@ -397,7 +397,7 @@ module atc_lookup_pipe
   end
 
   assign cam_key_handle = s3_handle;
-  assign cam_key_page = s3_page;
+  assign cam_key_page = s2_page;
   assign s3_same_key = s4_is_lookup & s3_is_lookup & (s3_handle == s4_handle) & (s3_page == s4_page);
   assign s3_same_second = recent_miss_q[0] & s3_is_lookup & (s3_handle == recent_handle_q[0]) & (s3_page == recent_page_q[0]);
   assign s3_same_third = recent_miss_q[1] & s3_is_lookup & (s3_handle == recent_handle_q[1]) & (s3_page == recent_page_q[1]);

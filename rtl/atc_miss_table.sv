@@ -34,7 +34,7 @@ module atc_miss_table
   input  logic [OST_INDEX_W-1:0] join_index,
   input  logic [5:0]           enqueue_position,
 
-  // In-flight page table, searched in S3
+  // In-flight page table: page from S2, handle from S3
   input  logic [HANDLE_W-1:0]  cam_key_handle,
   input  logic [VPAGE_W-1:0]   cam_key_page,
   output logic                 cam_hit,
@@ -310,12 +310,22 @@ module atc_miss_table
   // Completions seen on the receive stream stop their entry's timer. A
   // completion whose tag is not current for a sent entry is left to the
   // check, which drops it.
-  logic [OST_INDEX_W-1:0] rx_index;
+  // The match is registered before it reaches the entries.
+  logic [OST_INDEX_W-1:0] rx_index_q;
+  logic                   rx_current_q;
   logic                   rx_current;
 
-  assign rx_index = rx_completion_tag[OST_INDEX_W-1:0];
-  assign rx_current = rx_completion_valid & sent_vector[rx_index]
-                    & (gen_q[rx_index] + gen_base_q == rx_completion_tag[TAG_W-1:OST_INDEX_W]);
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rx_current_q <= 1'b0;
+    end else begin
+      rx_current_q <= rx_completion_valid & sent_vector[rx_completion_tag[OST_INDEX_W-1:0]]
+                    & (gen_q[rx_completion_tag[OST_INDEX_W-1:0]] + gen_base_q == rx_completion_tag[TAG_W-1:OST_INDEX_W]);
+    end
+    rx_index_q <= rx_completion_tag[OST_INDEX_W-1:0];
+  end
+
+  assign rx_current = rx_current_q;
 
   // Waiters leave in queue order, so the entry is left without waiters when
   // the queue position of its last joined waiter pops.
@@ -346,7 +356,7 @@ module atc_miss_table
         end
       end
       released = release_valid & (c_index_q == OST_INDEX_W'(entry));
-      received_now = rx_current & (rx_index == OST_INDEX_W'(entry));
+      received_now = rx_current & (rx_index_q == OST_INDEX_W'(entry));
       if (rst) begin
         if (power_on_rst) begin
           state_q[entry] <= FREE;
@@ -481,8 +491,29 @@ module atc_miss_table
 
   assign partner_flight = {in_flight[PLACES-1:0], in_flight[OST_ENTRIES-1:PLACES]};
 
+  // The usable vector is registered, which keeps the state decode out of the
+  // search. Its only change that could make an entry usable in error is the
+  // last cycle's allocation, which is taken out again here; entries freed in
+  // the last cycle become usable a cycle late.
+  logic [OST_ENTRIES-1:0] usable_q;
+  logic                   alloc_last_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      usable_q <= '0;
+      alloc_last_q <= 1'b0;
+    end else begin
+      usable_q <= free_vector & ~partner_flight;
+      alloc_last_q <= alloc_valid;
+    end
+  end
+
   always_comb begin
-    usable = free_vector & ~partner_flight;
+    usable = usable_q;
+    if (alloc_last_q) begin
+      usable[last_alloc_q] = 1'b0;
+      usable[last_alloc_q ^ OST_INDEX_W'(PLACES)] = 1'b0;
+    end
     usable_others = usable;
     usable_others[free_index_q] = 1'b0;
     usable_others[free_index_q ^ OST_INDEX_W'(PLACES)] = 1'b0;
@@ -527,10 +558,22 @@ module atc_miss_table
   // flight. The lookups in flight bound the requests in flight, and the
   // replay queue holds 64, so every request has its place and a miss never
   // finds its page in flight without finding it here.
+  // The pages are compared in S2 and the result registered, and S3 compares
+  // the handles and takes the places whose entry is in flight. A place
+  // written at the end of S2 is left out, since its registered match is of
+  // its old page: the miss that wrote it is two ahead of the lookup, and S4
+  // joins that one through the pipeline's own recent-miss compare.
   logic [HANDLE_W-1:0]    cam_handle_q [PLACES];
   logic [VPAGE_W-1:0]     cam_page_q [PLACES];
+  logic [PLACES-1:0]      cam_page_match_q;
   logic [PLACES-1:0]      cam_match;
   logic [PLACES-1:0]      cam_upper;
+
+  always_ff @(posedge clk) begin
+    for (int place = 0; place < PLACES; place++) begin
+      cam_page_match_q[place] <= cam_page_q[place] == cam_key_page;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (alloc_valid) begin
@@ -544,8 +587,9 @@ module atc_miss_table
     cam_index = '0;
     for (int place = 0; place < PLACES; place++) begin
       cam_upper[place] = in_flight[place + PLACES];
-      cam_match[place] = (in_flight[place] | in_flight[place + PLACES])
-                       & (cam_handle_q[place] == cam_key_handle) & (cam_page_q[place] == cam_key_page);
+      cam_match[place] = (in_flight[place] | in_flight[place + PLACES]) & cam_page_match_q[place]
+                       & (cam_handle_q[place] == cam_key_handle)
+                       & !(alloc_last_q & (last_alloc_q[PLACE_W-1:0] == PLACE_W'(place)));
       if (cam_match[place]) begin
         cam_hit = 1'b1;
         cam_index = cam_index | {cam_upper[place], PLACE_W'(place)};
@@ -568,34 +612,50 @@ module atc_miss_table
   tr_state_t              tr_state_q;
   logic [OST_INDEX_W-1:0] tr_last_q;
   logic                   tr_offering;
+  logic                   tr_busy;
   logic [OST_ENTRIES-1:0] tr_candidates;
   logic [OST_ENTRIES-1:0] tr_after;
   logic [OST_INDEX_W-1:0] tr_search;
+  logic [OST_INDEX_W-1:0] tr_next_q;
   logic                   tr_any;
+  logic                   tr_next_any_q;
   logic                   tr_pick;
   logic                   tr_live;
   logic                   tr_offer_done;
   logic                   completion_reads;
 
   assign tr_offering = tr_state_q == TR_OFFER;
+  assign tr_busy = tr_state_q != TR_IDLE;
 
+  // The search runs a cycle ahead into registers, so that the register file
+  // address comes from flops. A candidate that has left UNSENT meanwhile is
+  // dropped in TR_READ.
   always_comb begin
     tr_candidates = unsent_vector;
-    if (tr_offering) begin
+    if (tr_busy) begin
       tr_candidates[tr_index_q] = 1'b0;
     end
     for (int entry = 0; entry < OST_ENTRIES; entry++) begin
-      tr_after[entry] = OST_INDEX_W'(entry) > (tr_offering ? tr_index_q : tr_last_q);
+      tr_after[entry] = OST_INDEX_W'(entry) > (tr_busy ? tr_index_q : tr_last_q);
     end
   end
 
   assign tr_search = first_after(tr_candidates, tr_after);
   assign tr_any = |tr_candidates;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tr_next_any_q <= 1'b0;
+    end else begin
+      tr_next_any_q <= tr_any;
+    end
+    tr_next_q <= tr_search;
+  end
   assign tr_live = unsent_vector[tr_index_q];
   assign tr_valid = tr_offering & tr_live;
   assign tr_sent = tr_valid & tr_ready;
   assign tr_offer_done = tr_offering & (!tr_live | tr_ready);
-  assign tr_pick = tr_any & !completion_reads & ((tr_state_q == TR_IDLE) | tr_offering);
+  assign tr_pick = tr_next_any_q & !completion_reads & ((tr_state_q == TR_IDLE) | tr_offering);
   assign binding_read_valid = (tr_state_q == TR_BIND) & tr_live;
 
   always_ff @(posedge clk) begin
@@ -607,7 +667,7 @@ module atc_miss_table
       case (tr_state_q)
         TR_IDLE: begin
           if (tr_pick) begin
-            tr_index_q <= tr_search;
+            tr_index_q <= tr_next_q;
             tr_state_q <= TR_READ;
           end
         end
@@ -625,7 +685,7 @@ module atc_miss_table
           if (tr_offer_done) begin
             tr_last_q <= tr_index_q;
             if (tr_pick) begin
-              tr_index_q <= tr_search;
+              tr_index_q <= tr_next_q;
               tr_state_q <= TR_READ;
             end else begin
               tr_state_q <= TR_IDLE;
@@ -720,6 +780,7 @@ module atc_miss_table
   logic [WAYS-1:0]        f_clear_q [2];
   logic [1:0]             f_dead_q;
   logic [1:0]             f_owed_q;
+  logic [1:0]             f_live_q;
   logic                   f_oldest_q;
   logic [1:0]             f_busy;
   logic [1:0]             f_kill_now;
@@ -742,7 +803,7 @@ module atc_miss_table
   assign completion_reads = c_state_q == C_CHECK;
 
   assign ost_read_enable = completion_reads | tr_pick;
-  assign ost_read_address = completion_reads ? c_index_q : tr_search;
+  assign ost_read_address = completion_reads ? c_index_q : tr_next_q;
 
   // A completion releases the entry's tag when it is current, whether the
   // entry is still waiting for it or has been resolved or held meanwhile.
@@ -908,10 +969,12 @@ module atc_miss_table
     f_blocked[1] = f_busy[0] & !f_oldest_q & (f_page_q[0][SET_W-1:0] == f_page_q[1][SET_W-1:0]);
   end
 
-  // The older context goes first to each slot; the choice rests on
-  // registers alone, ahead of the slot arbiter.
-  assign read_pick = (f_state_q[f_oldest_q] == F_READ) ? f_oldest_q : !f_oldest_q;
-  assign write_pick = (f_state_q[f_oldest_q] == F_WRITE) ? f_oldest_q : !f_oldest_q;
+  // The first context goes first to each slot, so that the choice rests on
+  // a few register bits ahead of the slot arbiter. Reads of one set keep
+  // their order through the block, and writes in one cycle are always of two
+  // sets, whose order does not matter.
+  assign read_pick = !((f_state_q[0] == F_READ) & !f_blocked[0]);
+  assign write_pick = f_state_q[0] != F_WRITE;
 
   always_comb begin
     for (int slot = 0; slot < 2; slot++) begin
@@ -925,7 +988,7 @@ module atc_miss_table
 
   assign fill_write_valid = (f_state_q[write_pick] == F_WRITE) & !f_dead_q[write_pick] & !f_kill_now[write_pick]
                           & !f_inv_drop_now[write_pick] & f_run_ok[write_pick] & !inv_marking & !fill_set_busy;
-  assign fill_write_answer = owner_live_q[f_index_q[write_pick]];
+  assign fill_write_answer = f_live_q[write_pick];
   assign fill_write_port = f_port_q[write_pick];
   assign fill_set = f_page_q[write_pick][SET_W-1:0];
   assign fill_write_way = f_way_q[write_pick];
@@ -967,6 +1030,7 @@ module atc_miss_table
         f_state_q[slot] <= F_EMPTY;
         f_dead_q[slot] <= 1'b0;
         f_owed_q[slot] <= 1'b0;
+        f_live_q[slot] <= 1'b0;
       end
     end else begin
       read_s2_q <= grant_fill_read;
@@ -980,7 +1044,11 @@ module atc_miss_table
           f_state_q[slot] <= F_READ;
           f_dead_q[slot] <= 1'b0;
           f_owed_q[slot] <= c_owed_q | inv_marking;
+          f_live_q[slot] <= owner_live_q[c_index_q] & !dev_rst;
         end else begin
+          if (dev_rst) begin
+            f_live_q[slot] <= 1'b0;
+          end
           if (f_kill_now[slot] | f_inv_drop_now[slot]) begin
             f_dead_q[slot] <= 1'b1;
           end
