@@ -484,7 +484,9 @@ The security port is synchronous to clk_sec.
      - 4
      - the TDI's epoch after the operation, valid with ``sec_ack``
 
-The manager may present the next request in the cycle after ``sec_ack``. A
+An operation 2 or 3 is acknowledged three clk_sec cycles after it is
+presented. The manager may
+present the next request in the cycle after ``sec_ack``. A
 request whose valid is seen again after its acknowledge is a new request.
 
 Enter RUN sets the TDI's RUN state. Lookups of that TDI may then hit and
