@@ -9,12 +9,6 @@ include $(dir $(lastword $(MAKEFILE_LIST)))spare_plan.mk
 # second fill context add about 2,700 registers, 6.5% of the synthesized
 # area, so the netlist now starts at about 58% of the free core.
 export MAX_START_UTILIZATION = 0.60
-# The strip west of the register files took the miss table's logic (869 of
-# its registers, at 57% density, in release 2.3's first layouts), whose nets
-# to the pipeline then crossed the register-file column, where global route
-# came a track short. An 8 um strip keeps the clock entry beside the clock
-# pins and leaves the miss table east of the column, in the centre band.
-export REGFILE_WEST_OFFSET = 8.0
 
 # Constraints
 export SDC_FILE = $(PROJECT_DIR)/build/fast_spares/holbeach_atc_fast_flow.sdc
