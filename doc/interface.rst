@@ -354,7 +354,8 @@ that overlaps the new entry, so one lookup never matches two ways.
 
 An OST entry's completion timer runs from the transfer of its Translation
 Request on ``tlp_tx`` to the transfer of a Translation Completion with its
-tag on ``tlp_rx``. Time spent waiting for a credit or for ``tlp_tx_ready``
+tag on ``tlp_rx`` (the block notes each transfer one and two core cycles
+after it, which a tick in between can still count). Time spent waiting for a credit or for ``tlp_tx_ready``
 does not count, and neither does the time that a received completion spends
 inside the block before it is checked. A request with no completion received
 retires at the second timeout tick after its transmission (ticks come every
