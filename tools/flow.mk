@@ -131,6 +131,8 @@ SIGNOFF_SPEF_DIR := $(PROJECT_DIR)/build/signoff/$(DESIGN)/parasitics
 
 # The round reads one mode's constraints; ECO_MODE_SDC picks them (shift-mode
 # hold is repaired with the shift SDC), and ECO_START the database it starts from.
+# With ECO_FUNC_SDC set, a round in func mode with its own margins comes first,
+# and the mode's round starts from its database.
 ECO_START ?= $(ORFS_RESULTS)/6_final.odb
 ECO_MODE_SDC ?= $(ORFS_RESULTS)/6_1_fill.sdc
 
@@ -145,8 +147,17 @@ flow-eco: $(SIGNED_DEF)
 
 $(SIGNED_DEF): $(FINAL_DEF) $(PROJECT_DIR)/flow/scripts/eco.tcl
 	mkdir -p $(ECO_RESULTS) $(ORFS_WORK)/logs/asap7/$(DESIGN)/eco
-	rm -f $(ECO_RESULTS)/6_1_fill.odb
-	cd $(FLOW_BUILD) && ECO_ODB=$(ECO_START) ECO_SDC=$(ECO_MODE_SDC) \
+	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_func.odb
+	if [ -n "$(ECO_FUNC_SDC)" ]; then \
+	  cd $(FLOW_BUILD) && ECO_ODB=$(ECO_START) ECO_SDC=$(ECO_FUNC_SDC) ECO_SPEF_DIR= \
+	    ECO_OUT=$(ECO_RESULTS)/6_1_func.odb ECO_DEF=$(ECO_RESULTS)/6_1_func.def \
+	    FAST_LIBS="$(FAST_LIB_FILES)" SLOW_LIBS="$(SLOW_LIB_FILES)" PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
+	    $(ORFS_LATE) FLOW_VARIANT=eco SETUP_SLACK_MARGIN=$(ECO_FUNC_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_FUNC_HOLD_MARGIN) \
+	    ECO_PRE_REPAIR_TCL= run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco.tcl \
+	    > $(ORFS_WORK)/logs/asap7/$(DESIGN)/eco/eco_func.log 2>&1 || { tail -30 $(ORFS_WORK)/logs/asap7/$(DESIGN)/eco/eco_func.log; exit 1; }; \
+	  test -f $(ECO_RESULTS)/6_1_func.odb || { tail -30 $(ORFS_WORK)/logs/asap7/$(DESIGN)/eco/eco_func.log; exit 1; }; \
+	fi
+	cd $(FLOW_BUILD) && ECO_ODB=$(if $(ECO_FUNC_SDC),$(ECO_RESULTS)/6_1_func.odb,$(ECO_START)) ECO_SDC=$(ECO_MODE_SDC) \
 	  ECO_SPEF_DIR= \
 	  ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_DEF=$(ECO_RESULTS)/6_1_fill.def \
 	  FAST_LIBS="$(FAST_LIB_FILES)" SLOW_LIBS="$(SLOW_LIB_FILES)" PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
