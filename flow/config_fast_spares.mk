@@ -47,5 +47,13 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/post_global_route_spares.tcl
 # latest sink, way 3's tag RAM on a BUFx12 leaf, came to 350.3 ps at SS on
 # r63, over the 350 ps limit (runs record r68).
 export ECO_PRE_REPAIR_TCL = $(FLOW_DIR)/scripts/eco_repair_spares.tcl
+# A round in func mode, with setup and hold margins of 20 and 5 ps, comes
+# first (the make include passes them with the func constraints). Release
+# 2.3's first record run found one input path (tlp_rx_valid into the receive
+# register) 3.9 ps short of setup at SS and three paths from the dev divider
+# into way 3's tag RAM address 3.9 ps short of hold at FF, all left from the
+# repair at global route. The flow read those hold paths 7.8 ps short, so a
+# small hold margin reaches them; at 25 ps the round took 9,598 hold buffers
+# for 7,964 endpoints.
 export MACRO_LEAF_CELL = BUFx16f_ASAP7_75t_SL
 export MACRO_LEAF_MAX_DISTANCE = 15
