@@ -52,18 +52,20 @@ fast-own-checks: grade-flow $(SIGNED_DEF)
 
 # Floorplan bad cases
 # Release 1.0's bad placement must still fail on each of its faults under the
-# grade's settings. A copy with its rows cut to a small 2:1 core must fail on
-# the 56% ceiling.
-GRADE_FLOORPLAN_BAD = $(GRADE_CHECK_DIR)/checks/floorplan_fast_bad
+# grade's settings. A copy with its rows cut to a small core must fail on the
+# grade's ceiling (floorplan_fast_bad for 56%; release 2.3 passes its own
+# case for 60%).
+GRADE_FLOORPLAN_CASE ?= floorplan_fast_bad
+GRADE_FLOORPLAN_BAD = $(GRADE_CHECK_DIR)/checks/$(GRADE_FLOORPLAN_CASE)
 
 .PHONY: grade-floorplan-bad
 grade-floorplan-bad: FLOW_CONFIG = $(GRADE_CONFIG)
 grade-floorplan-bad:
 	+$(MAKE) --no-print-directory check-floorplan-bad FLOW_CONFIG=$(GRADE_CONFIG) FLOW_BUILD=$(GRADE_CHECK_DIR)/checks
-	sed -f $(CASES)/floorplan_fast_bad.sed $(CASES)/floorplan_bad.def > $(GRADE_FLOORPLAN_BAD).def
+	sed -f $(CASES)/$(GRADE_FLOORPLAN_CASE).sed $(CASES)/floorplan_bad.def > $(GRADE_FLOORPLAN_BAD).def
 	! $(FLOORPLAN_CHECK) --def $(GRADE_FLOORPLAN_BAD).def > $(GRADE_FLOORPLAN_BAD).txt
 	cat $(GRADE_FLOORPLAN_BAD).txt
-	@$(call expect_failure,$(GRADE_FLOORPLAN_BAD).txt,$(CASES)/floorplan_fast_bad.expected)
+	@$(call expect_failure,$(GRADE_FLOORPLAN_BAD).txt,$(CASES)/$(GRADE_FLOORPLAN_CASE).expected)
 
 # Equivalence of the grade's final netlist with the patched RTL
 # flow.mk's proof, with the grade's synthesis hints. Release 1.0's final
