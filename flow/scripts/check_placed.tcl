@@ -26,6 +26,29 @@ if {$::env(CHECK_MODE) eq "func"} {
   check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops > $report
   set text [string trim [read [set channel [open $report]]]]
   close $channel
+
+  # check_setup counts an endpoint reached only from an asynchronous input as
+  # unconstrained, even where a set_max_delay bounds it, as the reset inputs
+  # into the synchronizers' first stages are. An endpoint that a timed path
+  # reaches is left out of the report; every other line stays.
+  set kept {}
+  set bounded 0
+  foreach line [split $text "\n"] {
+    set name [string trim $line]
+    if {[regexp {^\s+\S+$} $line] && [llength [get_pins -quiet $name]] == 1
+        && [llength [find_timing_paths -to [get_pins $name] -path_delay max]] > 0} {
+      incr bounded
+      continue
+    }
+    if {[regexp {^Warning: There are \d+ unconstrained endpoints\.$} $name]} {
+      continue
+    }
+    lappend kept $line
+  }
+  set text [string trim [join $kept "\n"]]
+  if {$bounded > 0} {
+    puts "Check: $bounded endpoints bounded only by a maximum delay"
+  }
   if {$text ne ""} {
     fail "the timer's setup check is not clean:\n$text"
   }
