@@ -323,7 +323,10 @@ findings are those of *Holbeach-ATC design review*.
        with the host's requests for it answered only after the acknowledge;
        operations 2 and 3; leave RUN on a TDI not in RUN; 18 purges of one
        TDI with pages cached under every epoch and looked up when the epoch
-       value comes round
+       value comes round; then each of the 16 TDIs in turn purged 16 times
+       back to back while port 1 hits on every dev cycle, so that the sweep
+       gets only port 0's slots, and a page filled in set 255 under the
+       first epoch must miss once the TDI is in RUN again
      - Security port
      - R6
    * - ``+test=rebind+pool_empty``
@@ -426,23 +429,24 @@ findings are those of *Holbeach-ATC design review*.
      - all
      - all
    * - ``+test=tables``
-     - a completion followed by an Invalidate Request for another page of
-       its PASID, on each of the first 24 OST entries; two 4 KiB pages of
-       one set that differ only in address bit 37; 16 requests held and a
-       17th page missed three times, with 17 requests sent; two pages
-       missed twice each on alternate slots for 100 rounds; every OST entry
-       retired by a failed completion; every OST index in turn holding a
-       request with a second miss on its page, in rounds that aborted
-       fillers move onto indices not yet reached; two rounds of 16 held
-       requests and 8 pages missed twice, with 24 requests sent; binding
-       commands at indexes 32 and 40; all 32 bindings written, read back
-       and used; 200 rebindings at random while both ports hit, each
-       checked for a fresh handle that reads back the same. The rounds with
-       held requests were written for a full in-flight page table, in which
-       a second miss met an untracked request or was deferred. The table
-       now has a place for every request in flight and no miss is deferred,
-       so those rounds no longer reach that case, and every second miss
-       joins its page's request
+     - a completion followed by an Invalidate Request for another page
+       of its PASID, on every OST entry, each fill answering its lookup
+       once; two 4 KiB pages of one set that differ only in address bit
+       37; 16 requests held and a 17th page missed three times, with 17
+       requests sent; two pages missed twice each on alternate slots for
+       100 rounds; every OST entry retired by a failed completion; every
+       OST index in turn holding a request with a second miss on its
+       page, in rounds that aborted fillers move onto indices not yet
+       reached; two rounds of 16 held requests and 8 pages missed twice,
+       with 24 requests sent; binding commands at indexes 32 and 40; all
+       32 bindings written, read back and used; 200 rebindings at random
+       while both ports hit, each checked for a fresh handle that reads
+       back the same. The rounds with held requests were written for a
+       full in-flight page table, in which a second miss met an
+       untracked request or was deferred. The table now has a place for
+       every request in flight and no miss is deferred, so those rounds
+       no longer reach that case, and every second miss joins its page's
+       request
      - AXI4-Lite registers; Lookup flow; Invalidation
      - R4, R13
 
@@ -768,6 +772,118 @@ chains and their lengths are those of release 1.0.
 Surviving mutants
 -----------------
 
+Release 2.3's configuration draws its own 50 mutants from the repaired and
+patched RTL. A run of bench, coverage and mutants of that configuration on
+``b3e880e`` caught 26 of 30 over all modules and 17 of 20 in control logic.
+Two of the draw's mutants survived earlier forms of the bench and are caught
+there: one entry's generation step (bit 3 of ``gen_q + 1`` inverted), by
+``ost_round_robin`` over two passes of the table, and one set's victim reset,
+by the victim check after a core reset over every set. Seven survived that
+run. Two of them, 27 and 14 below, now fail a test written for them, and the
+other five change nothing that *Holbeach-ATC interface and behaviour* pins
+down at the ports. The numbers are those of the draw.
+
+The two new tests were run outside sign-off, on a scratch copy of the
+patched RTL with the one mutant applied by hand and the RTL's assertions
+off, in both simulators with seed 1. The mutated netlist of the draw shows
+where each mutant acts, and the copy changes only that place. Both runs also
+pass on the unmutated RTL at 941 ps and 833 ps, patched and unpatched. The
+sign-off mutant runs with the new bench are given in the README.
+
+Mutant 27 holds one OST entry at SENT. In the mutated netlist the stuck
+condition reaches only entry 40's change from SENT to ACCEPTED when its
+completion is accepted. The entry then stays SENT until its fill is written,
+and an Invalidate Request of its handle in that window discards it as a
+request in flight, even when the range does not cover its page. The fill is
+still written and answers the lookup, and the lookup then replays from the
+queue and is answered a second time. ``tables`` now runs its completion and
+unrelated Invalidate Request on all 128 OST entries, with the Invalidate
+Request one to three cycles behind the completion, and fails unless every
+OST index took part. With entry 40 mutated, ``+test=tables`` fails at cycle
+13,956 with "port 0 answered ID 30 with no lookup in flight". The same change
+on entries 41 and 42 fails it too.
+
+Mutant 14 inverts the pass end in TDI 8's oldest-epoch register, which then
+takes the pass's snapshot at every other update of the TDI bank. The
+snapshot is taken when a pass starts, so TDI 8 may advance onto an epoch
+value while the pass that clears its older entries is still running, and an
+entry cached 16 purges earlier hits again. ``purge`` now ends with the epoch
+wrap on every TDI in turn while port 1 hits, as the run table says. With TDI
+8 mutated, ``+test=purge`` fails at cycle 27,702 with "port 0 lookup 4222
+(PASID 08008 func 07 page 0120000008ff access 0, taken at 27694) answered OK
+page 00000b7240000: no usable version allows it". The same change on TDIs 1
+and 15 fails it too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - core cycles before
+     - core cycles now
+     - wall time now, 941 ps
+   * - ``+test=tables``
+     - 68,584
+     - 84,318
+     - 3.2 to 3.6 s
+   * - ``+test=purge``
+     - 13,840
+     - 39,502
+     - 1.9 to 2.8 s
+
+The cycle counts are those of the runs' closing lines. The wall times come
+from a build outside sign-off on a loaded machine, where the twelve runs
+together took 17.6 s.
+
+These five survive, for the reasons given:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why it survives
+   * - 17, sec divider ``rising`` inverted
+     - the flag tells the TDI state which core edges are clk_sec edges.
+       ``sec_phase`` and clk_sec come from the divider's next level, so
+       they are unchanged. The acknowledge register then changes at clk_sec
+       edges instead of between them, and in zero-delay simulation the
+       security port takes the new value at that same edge. Operation 2 is
+       still acknowledged 12 core cycles after it is presented, as
+       ``reset_assertion`` checks, and in the ``purge`` run and a probe of
+       200 back-to-back purges every ``sec_ack`` came at the same cycle with
+       and without the mutant. In silicon the security port would take the
+       value from before that edge, and the acknowledge would come one
+       clk_sec cycle later. Only a simulation with delays would show it
+   * - 26, outcome of OST entry 127 at allocation
+     - as for the outcome at allocation in release 1.0's draw below
+   * - 93, TDI drain count advanced by one
+     - the drain takes four core cycles instead of three, and the
+       acknowledge register still changes before the same clk_sec edge, so
+       every purge of the ``purge`` run was acknowledged at the same cycle.
+       In the probe of 200 back-to-back purges, the first advance that
+       waited for the sweep was acknowledged one clk_sec cycle later, and
+       the purges behind it moved with it. The interface bounds no purge
+       latency
+   * - 105, third-recent join
+     - a lookup three slots behind a miss on its page joins that miss's
+       request through this compare. The in-flight page table gives the
+       same join in the lookup's S3, unless the request has resolved in the
+       two cycles since the miss left S4. The lookup then sends a request of
+       its own, which the interface allows for a miss on a page with no
+       request in flight
+   * - 109, port 1 push
+     - as for port 1 push in release 1.0's draw below
+
+Both new tests rest on bench timing that the interface does not give. The
+wrap reaches the fault only while a sweep pass on port 0's slots (about 540
+core cycles in the run) outlasts 16 purges (about 380), and only if each
+TDI's first purge starts a pass, for which the test waits 600 cycles between
+TDIs. The ``tables`` loop places each entry's Invalidate Request at one
+offset only. If these stop holding the runs still pass, but no longer reach
+the case.
+
+Release 1.0's draw
+~~~~~~~~~~~~~~~~~~
+
 The sign-off mutant run of this bench, in the whole sign-off of ``r21``
 (``c8c6ef8``), caught 26 of 30 mutants over all modules and 15 of 20 in
 control logic, and left the nine survivors below (``r13``, with the bench
@@ -806,8 +922,8 @@ These eight survive, for the reasons given:
    * - place
      - why it survives
    * - sec divider ``rising`` inverted
-     - moves every security acknowledge by one sec cycle, and the interface
-       gives no acknowledge latency
+     - as for mutant 17 of release 2.3's draw above: in zero-delay
+       simulation no acknowledge moves
    * - OST entry owner port held during a core reset
      - no entry is in flight after a core reset, so the value is never read
    * - OST entry outcome at allocation
@@ -824,12 +940,9 @@ These eight survive, for the reasons given:
      - an entry times out at age 1, so the age never reaches 2 while the entry
        is in flight
    * - third-recent join
-     - a request that a miss allocated is already in the in-flight page table
-       when a later lookup reaches S3, so the join matters only for an
-       untracked or deferred miss. Without it the later lookup is deferred
-       and replays as a fresh miss, which is what the interface gives for a
-       second miss on an untracked page, so responses and Translation
-       Requests are unchanged
+     - in release 1.0's design, a request that a miss allocated was already
+       in the 16-place in-flight page table when a later lookup reached S3,
+       so the join mattered only for a miss that the full table deferred
    * - port 1 push
      - port 1's register also loads from the pins in a cycle that takes no
        request, but its valid bit falls in that cycle. The core reads the
