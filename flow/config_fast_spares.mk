@@ -19,6 +19,20 @@ export FUNC_SDC_FILE = $(SDC_FILE)
 # stitched, so that the spare flops join the chains.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/post_global_place_spares.tcl
 
+# Clock tree
+# Release 2.3 has 16,080 clk_core sinks. With clusters of 30 within 45 um the
+# tree came one level deeper than release 2.2's, and behind 502 clock gates
+# whose registers lay over 12 um away a buffer stayed. On release 2.3's first
+# record run clk_core's latest sink came to 368.4 ps at SS (limit 350 ps; runs
+# record r86), most of the late ones behind a gate and its buffer. Clusters
+# of up to 50 within 60 um, and the buffer behind a gate taken out up to
+# 20 um, took the latest sink to 332.3 ps on the flow's own extraction
+# (364.1 before). Five gates left at 20 to 27 um read up to 66.5 ps of slew
+# in release 2.1 (limit 60), so 20 um stays under that.
+export FLOW_CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
+  -root_buf BUFx24_ASAP7_75t_SL -sink_clustering_size 50 -sink_clustering_max_diameter 60 -repair_clock_nets -no_tree_balance
+export GATED_LEAF_MAX_DISTANCE = 20
+
 # Timing repair
 # A metal-only fix can't resize a cell or change its Vt, so the giveback
 # keeps the setup slack that one spare gate and its wire cost at the grid

@@ -14,6 +14,9 @@ export SPARE_PITCH = 10.8
 export SPARE_EDGE_KEEP = 5.0
 export SPARE_BAND_KEEP = 2.0
 export SPARE_CLOCK_REACH = 10.8
+# A group's second clock needs one of its registers this much inside the
+# reach once the cells are spread again (post_global_place_spares.tcl)
+export SPARE_CLOCK_MARGIN = 2.0
 # The macros' halos are 2 um
 export SPARE_MACRO_KEEP = 2.0
 
