@@ -61,13 +61,16 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/post_global_route_spares.tcl
 # latest sink, way 3's tag RAM on a BUFx12 leaf, came to 350.3 ps at SS on
 # r63, over the 350 ps limit (runs record r68).
 export ECO_PRE_REPAIR_TCL = $(FLOW_DIR)/scripts/eco_repair_spares.tcl
-# A round in func mode, with setup and hold margins of 20 and 5 ps, comes
+# A round in func mode, with setup and hold margins of 30 and 5 ps, comes
 # first (the make include passes them with the func constraints). Release
 # 2.3's first record run found one input path (tlp_rx_valid into the receive
 # register) 3.9 ps short of setup at SS and three paths from the dev divider
 # into way 3's tag RAM address 3.9 ps short of hold at FF, all left from the
 # repair at global route. The flow read those hold paths 7.8 ps short, so a
 # small hold margin reaches them; at 25 ps the round took 9,598 hold buffers
-# for 7,964 endpoints.
+# for 7,964 endpoints. With the tree of r87, a round at 20 ps left the same
+# input path at +20.3 ps in the flow's reading and 1.4 ps short in
+# sign-off's, whose port budget counts from a register 39.5 ps later than
+# the path's own, so the setup margin is 30 ps.
 export MACRO_LEAF_CELL = BUFx16f_ASAP7_75t_SL
 export MACRO_LEAF_MAX_DISTANCE = 15
