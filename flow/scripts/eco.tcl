@@ -25,6 +25,12 @@ if {$spef_dir ne "" && [file exists $spef_dir/SS.spef] && [file exists $spef_dir
   read_spef -corner slow $spef
   read_spef -corner fast $spef
 }
+
+# Port budgets count from the mean clock arrival at the port registers, which
+# the constraints find when they are read. Read before the parasitics, they
+# took it from wires estimated by placement, and release 2.3's input path
+# from tlp_rx_valid read +30 ps here and 1.0 ps short in sign-off.
+read_sdc $::env(ECO_SDC)
 report_worst_slack -max
 report_worst_slack -min
 report_tns
