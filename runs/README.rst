@@ -686,3 +686,85 @@ decided something.
      - 0 (router and sign-off deck)
      - SIGNOFF PASS, 19 trial record rows written; frozen passed
      - ``r70_release_2_2_trial_round.rst``
+   * - r73
+     - working tree (RTL of ``6733c3a`` before its own generation step)
+     - global route
+     - (not reached)
+     -
+     -
+     - 3
+     -
+     - 78,387 cells after synthesis
+     - ``r73_release_2_3_layouts.rst``
+   * - r74
+     - working tree (spare groups placed as in release 2.2)
+     - detailed placement (DPL-0033, overlapping groups)
+     - (not reached)
+     -
+     -
+     -
+     -
+     -
+     - ``r73_release_2_3_layouts.rst``
+   * - r75 to r77
+     - working tree (groups block later groups, spreading after them,
+       4 um from macros)
+     - global route
+     - (not reached)
+     -
+     -
+     - 3, 1, 1
+     -
+     -
+     - ``r73_release_2_3_layouts.rst``
+   * - r78 to r81
+     - working tree (register files at 8 um, more global-route rounds)
+     - global route
+     - (not reached)
+     -
+     -
+     - 1 edge into the reserve
+     -
+     -
+     - ``r73_release_2_3_layouts.rst``
+   * - r82
+     - working tree (reserve rule)
+     - ECO round
+     - -82.6
+     - -49.8
+     - +16.9
+     - 1 edge into the reserve
+     - 0
+     -
+     - ``r73_release_2_3_layouts.rst``
+   * - r83
+     - ``84ec65b`` (shorter miss-table paths), release 2.2's placement
+     - global route
+     - +26.8 (after global route)
+     - 0
+     -
+     - 5 edges into the reserve
+     -
+     - 79,904 cells after synthesis
+     - ``r73_release_2_3_layouts.rst``
+   * - r84
+     - ``e840d17``
+     - ECO round
+     - +25.1
+     - 0
+     - +16.7
+     - 2 edges into the reserve
+     - 0
+     - starting utilization 55.6%
+     - ``r73_release_2_3_layouts.rst``
+   * - r85
+     - ``e840d17``, r84's layout
+     - whole sign-off with ``--record``, stopped after slack and mutants
+       had failed (no rows written)
+     - -3.9 func SS (sign-off)
+     -
+     - -3.9 func FF (sign-off)
+     - 2 edges into the reserve
+     - 0 (sign-off deck)
+     - slack 34 of 36, mutants 25 of 30 (bench before ``b3e880e``)
+     - ``r85_release_2_3_record_run.rst``
