@@ -27,8 +27,8 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/post_global_place_spares.tcl
 # record r86), most of the late ones behind a gate and its buffer. Clusters
 # of up to 50 within 60 um, and the buffer behind a gate taken out up to
 # 20 um, took the latest sink to 332.3 ps on the flow's own extraction
-# (364.1 before). Five gates left at 20 to 27 um read up to 66.5 ps of slew
-# in release 2.1 (limit 60), so 20 um stays under that.
+# (364.1 before). Gates that now drive registers over 12 um away go one size
+# up in the ECO round, for the clock slew limit.
 export FLOW_CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
   -root_buf BUFx24_ASAP7_75t_SL -sink_clustering_size 50 -sink_clustering_max_diameter 60 -repair_clock_nets -no_tree_balance
 export GATED_LEAF_MAX_DISTANCE = 20
@@ -74,3 +74,8 @@ export ECO_PRE_REPAIR_TCL = $(FLOW_DIR)/scripts/eco_repair_spares.tcl
 # the path's own, so the setup margin is 30 ps.
 export MACRO_LEAF_CELL = BUFx16f_ASAP7_75t_SL
 export MACRO_LEAF_MAX_DISTANCE = 15
+# Clock gates that drive registers over 12 um away go one size up
+# (eco_gate_drive.tcl): with the buffers behind gates taken out up to 20 um,
+# r88 read 66.0 ps of clock slew at TT at 21 register pins (limit 60).
+export GATE_DRIVE_CELL = ICGx2_ASAP7_75t_SL
+export GATE_DRIVE_MIN_DISTANCE = 12
