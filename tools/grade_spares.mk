@@ -24,7 +24,8 @@ include $(PROJECT_DIR)/flow/spare_plan.mk
 # Hooks that the settings name: release 2.1's and the spare groups
 SP_HOOKS := $(PROJECT_DIR)/flow/config_fast_lp.mk $(PROJECT_DIR)/flow/spare_plan.mk $(LP_HOOKS) \
   $(addprefix $(PROJECT_DIR)/flow/scripts/,unloaded_ties.tcl spares.tcl post_global_place_spares.tcl \
-  post_global_route_spares.tcl hold_buffers_spares.tcl eco_repair_spares.tcl eco_macro_leaves.tcl)
+  post_global_route_spares.tcl hold_buffers_spares.tcl eco_repair_spares.tcl eco_macro_leaves.tcl \
+  eco_gate_drive.tcl)
 
 SP_GRADE_VARS = NUM_CORES=$(GRADE_THREADS) FLOW_BUILD=$(SP_BUILD)/flow FLOW_CONFIG=$(SP_CONFIG) \
   FLOW_EXTRA_HOOKS="$(SP_CONFIG) $(SP_HOOKS)" RTL_FILES="$(ECO_RTL_FILES)" FUNC_SDC=$(GRADE_FUNC_SDC) \
