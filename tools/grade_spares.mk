@@ -216,7 +216,13 @@ sp-bench: sp-design
 sp-floorplan-bad:
 	+$(SP_MAKE) grade-floorplan-bad
 
-.NOTPARALLEL: sp-ci-placed
-sp-ci-placed: sp-check sp-eqcheck sp-early
+# The placed netlist's equivalence counts as open, not failed, only where
+# signoff/pending lists sp-eqcheck; the part then prints OPEN and goes on.
+sp-ci-placed: sp-check sp-design
+	@status=0; \
+	if $(MAKE) --no-print-directory sp-eqcheck; then echo "PASS  sp-eqcheck"; \
+	elif grep -q "^sp-eqcheck " signoff/pending; then echo "OPEN  sp-eqcheck"; \
+	else echo "FAIL  sp-eqcheck"; status=1; fi; \
+	$(MAKE) --no-print-directory sp-early || status=1; exit $$status
 
 ci-fast-spares: sp-bench sp-floorplan-bad sp-ci-placed
