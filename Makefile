@@ -38,9 +38,10 @@ function:
 # 1.0 to 2.2 left CI with release 2.3, since their RTL is no longer the
 # project's; they run at their tags.
 # Each part's output goes to the screen and to build/ci/PART.log; the run
-# ends with a line for each part and, for a part that failed, the lines of
-# its log that name a failure and its last lines, so that the end of CI's
-# output says which part failed and why.
+# ends with a line for each part, the checks that failed but stand open by a
+# row of signoff/pending, and, for a part that failed, the lines of its log
+# that name a failure and its last lines, so that the end of CI's output
+# says which part failed and why.
 CI_PARTS := sp-function eco-patch-bad sp-floorplan-bad sp-ci-placed
 CI_LOGS := build/ci
 
@@ -56,6 +57,9 @@ ci:
 	  if [ "$$(head -n 1 $(CI_LOGS)/$$part.status 2>/dev/null)" = 0 ]; then result=PASS; else result=FAIL; status=1; fi; \
 	  printf "%-5s %-16s %5s s\n" $$result $$part "$$(sed -n 2p $(CI_LOGS)/$$part.status 2>/dev/null)"; \
 	done; \
+	if grep -q "^OPEN " $(CI_LOGS)/*.log; then \
+	  echo; echo "Checks that failed and stand open by a row of signoff/pending:"; grep -h "^OPEN " $(CI_LOGS)/*.log; \
+	fi; \
 	for part in $(CI_PARTS); do \
 	  [ "$$(head -n 1 $(CI_LOGS)/$$part.status 2>/dev/null)" = 0 ] && continue; \
 	  echo; echo "== $$part failed; its failure lines:"; \
