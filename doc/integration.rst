@@ -554,6 +554,43 @@ spare gate with its wire at the grid pitch, so it left that room wherever
 it acted. Paths that had less before it still have less, and a fix on one
 of them must be timed before it is taken.
 
+Release 2.3, the same grade with five repairs
+---------------------------------------------
+
+Release 2.3 is release 2.2 with five faults of its function repaired and
+laid out again in the same flow: the completion timer, late completions, the
+fill rate, misses in flight and reset assertion. Periods, port budgets,
+outline, pins, pin order, supply pins and the spare plan are release 2.2's.
+``make signoff-fast-spares`` and then ``make views-fast-spares`` build
+release 2.3's views into ``build/fast_spares/views``; they have not been
+built for release 2.3 yet, so its abstract has not been compared with
+release 2.2's. Release 2.2's views are built at its tag, ``v2.2``.
+
+Three of the repairs change what the neighbours see:
+
+- The completion timer runs from a Translation Request's transfer on
+  ``tlp_tx`` to a completion's transfer on ``tlp_rx``, so a wait for a
+  non-posted credit or a stalled transmit stream no longer times a lookup
+  out. The host needs no bound on its completion latency, since an entry
+  whose completion is still owed is held until it comes. A request that the
+  host never answers keeps its entry out of use until a core reset, so the
+  controller must answer every Translation Request, late or not.
+- Each domain takes its reset at the third edge of its clock after the input
+  falls, and a core reset reaches the dev and sec domains from the core's
+  synchronizer. A credit pulse on ``tlp_tx_np_credit`` counts from the
+  cycle that ends on the third clk_core edge after ``rst_core_n`` rises, and
+  one before that is lost.
+- Completions are checked in three core cycles and filled by two contexts,
+  and one Translation Request leaves every three core cycles at most, so the
+  lookup ports run at the slot costs of the interface.
+
+Its latest clock arrivals at SS with late derates are 337.6 ps for clk_core
+(mean 318.4 ps), 346.0 ps for clk_dev and 303.3 ps for clk_sec, inside the
+budgets above, measured on the layout of run ``r89``. With 16,084 clk_core
+sinks the tree is built from clusters of up to 50 registers within 60 um,
+and a clock gate drives its registers without a buffer where they lie
+within 20 um of it; a gate with a register over 12 um away is an ICGx2.
+
 Open items
 ----------
 
@@ -565,6 +602,9 @@ Release 2.2 is signed off too: run ``r71`` (``aca9d5c``, tagged ``v2.2``)
 gave SIGNOFF PASS with the release bars, with no open row, and its trial
 metal-only round passed its whole sign-off with the base layers kept
 (``r72``).
+Release 2.3 is not signed off. Its record run ``r89`` (``b92ebc7``) failed
+only the project's cell area goal (14,815.0 um2 against 14,122.29 um2), and
+its views have not been built. The README lists what is open.
 Beside the sign-off, in releases 1.0 and 1.1 global route ends with one
 edge over capacity by one track (detailed routing is clean), and scan_clk's
 skew in shift mode keeps 6.7 ps to its 80 ps limit. Release 2.0's global

@@ -29,7 +29,7 @@ with 23.26 mW outside the memories (goal 27.9). The mutant check, with the
 bench of ``1692ae4``, caught 26 of 30 over all modules and 17 of 20 in
 control logic, the same seven survivors as before the two tests added since.
 
-Three own checks failed:
+Four own checks failed:
 
 - Clock tree: clk_core's latest sink came to 368.4 ps at SS with late
   derates (limit 350), mean 343.3 ps. clk_dev (354.8 ps), clk_sec
@@ -42,6 +42,10 @@ Three own checks failed:
   paired with none of the RTL's. Sign-off's own equivalence check (6 of 6)
   and gate-level simulation (24 of 24) passed on the same netlist. The bad
   case still failed as it must, on ``axil_bresp[1]``.
+- The spare check's bad cases: the outside-area case looked for release
+  2.2's bound (12,855.2 um2) in the check's output and missed it, since the
+  check now names release 2.3's. Its expected lines name 13,802.7 um2 since
+  ``baf070d``.
 
 The crossing arrivals (17.9 ps at SS, 22.8 ps at FF over 1,544 flops), the
 SLVT share (13.0%, limit 20%), the scan trace and shift, the four-state
