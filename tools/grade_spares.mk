@@ -194,12 +194,30 @@ SP_SLVT_SHARE := 0.20
 sp-check-vt: sp-flow
 	$(PYTHON) $(PROJECT_DIR)/scripts/check_vt.py --def $(SP_DEF) --max-share $(SP_SLVT_SHARE)
 
-# Hand-off views of release 2.2: release 2.1's set and the spare inventory
+# Hand-off views of release 2.3: release 2.1's set and the spare inventory
+# Their abstract and pin order are compared with release 1.0's. Since the
+# repairs, this checkout's release 1.0 flow lays out release 2.3's RTL, on
+# another outline, so release 1.0's layout is built from tag v2.2 (whose
+# release 1.0 flow gives run r22's final DEF) in a worktree under build/,
+# with its own make and no flags of this one. SIGNED_RESULTS names it for
+# the comparison; the views' own make names release 2.3's layout again.
+SP_REFERENCE_TAG := v2.2
+SP_REFERENCE_TREE := $(PROJECT_DIR)/build/release_1_0_at_$(SP_REFERENCE_TAG)
+SP_REFERENCE_RESULTS := $(SP_REFERENCE_TREE)/build/flow/results/asap7/$(DESIGN)/eco
+SP_REFERENCE_DEF := $(SP_REFERENCE_RESULTS)/6_final.def
+
+$(SP_REFERENCE_DEF):
+	rm -rf $(SP_REFERENCE_TREE) && git -C $(PROJECT_DIR) worktree prune
+	git -C $(PROJECT_DIR) worktree add --detach $(SP_REFERENCE_TREE) $(SP_REFERENCE_TAG)
+	cd $(SP_REFERENCE_TREE) && env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS make flow-eco NUM_CORES=$(GRADE_THREADS) \
+	  > $(PROJECT_DIR)/build/release_1_0_at_$(SP_REFERENCE_TAG).log 2>&1 || { tail -20 $(PROJECT_DIR)/build/release_1_0_at_$(SP_REFERENCE_TAG).log; exit 1; }
+
 .PHONY: views-fast-spares
-views-fast-spares: $(SIGNED_DEF) sp-inventory
-	+$(SP_MAKE) views-fast -o grade-flow GRADE_SIGNOFF_CONFIG=signoff/holbeach_atc_fast.toml
+views-fast-spares: sp-flow sp-inventory $(SP_REFERENCE_DEF)
+	+$(SP_MAKE) views-fast -o grade-flow -o $(SP_REFERENCE_DEF) GRADE_SIGNOFF_CONFIG=signoff/holbeach_atc_fast.toml \
+	  SIGNED_RESULTS=$(SP_REFERENCE_RESULTS)
 	cp $(SP_BUILD)/spare_inventory.csv $(SP_BUILD)/views/$(DESIGN)_spares.csv
-	@echo "abstract and pin order: release 2.2's equal release 1.0's"
+	@echo "abstract and pin order: release 2.3's equal release 1.0's, built at $(SP_REFERENCE_TAG)"
 
 # What CI adds for release 2.2
 # Its lock, design and bench at 833 ps, the floorplan bad cases, the flow
