@@ -768,3 +768,79 @@ decided something.
      - 0 (sign-off deck)
      - slack 34 of 36, mutants 25 of 30 (bench before ``b3e880e``)
      - ``r85_release_2_3_record_run.rst``
+   * - r86
+     - ``1692ae4``, clean clone (final DEF ``0a56a692...``)
+     - whole sign-off with ``--record``: SIGNOFF FAIL on the cell area goal;
+       own clock tree, spare and equivalence checks failed
+     - +8.4 func SS (sign-off)
+     - 0
+     - +3.6 func FF (sign-off)
+     - 2 edges into the reserve
+     - 0 (sign-off deck)
+     - 103,179 / 14,676.1
+     - ``r86_release_2_3_record_run.rst``
+   * - r87
+     - ``1977a60`` to ``303ea94``
+     - ECO round; sign-off slack and electrical checks
+     - +29.6 func SS (sign-off, ``303ea94``)
+     - 0
+     - +16.1 func FF (sign-off)
+     - 1 edge into the reserve
+     -
+     - 14,811.6 (``1977a60``)
+     - ``r86_release_2_3_record_run.rst``
+   * - r88
+     - ``303ea94``, clean clone (final DEF ``65fbbab2...``)
+     - whole sign-off with ``--record``: SIGNOFF FAIL on the cell area goal
+       and the clock slew at TT; own checks stopped after the final
+       netlist's equivalence
+     - +29.6 func SS (sign-off)
+     - 0
+     - +16.1 func FF (sign-off)
+     - 1 edge into the reserve
+     - 0 (sign-off deck)
+     - 105,072 / 14,810.1
+     - ``r88_release_2_3_record_run.rst``
+   * - r89
+     - ``b92ebc7``, clean clone (final DEF ``3e74a597...``)
+     - whole sign-off with ``--record``: SIGNOFF FAIL on the cell area goal
+       alone; clocks passed (slew 52.8 ps at TT)
+     - +28.9 func SS (sign-off)
+     - 0
+     - +15.9 func FF (sign-off)
+     - 1 edge into the reserve
+     - 0 (sign-off deck)
+     - 105,114 / 14,815.0
+     - ``r88_release_2_3_record_run.rst``
+   * - r90
+     - ``b92ebc7`` (synthesized netlist; release 2.2's; three mixed RTLs)
+     - equivalence trials, one change of the proof's job at a time
+     -
+     -
+     -
+     -
+     -
+     - 79,894 cells after synthesis
+     - ``tools/README.rst`` (*Equivalence*)
+   * - r91
+     - ``950cff0`` (``r89``'s layout)
+     - hand-off views, read-back and their bad cases; abstract and pin order
+       against release 1.0's built at ``v2.2``: equal
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r88_release_2_3_record_run.rst``
+   * - r92
+     - ``950cff0`` (``r89``'s layout)
+     - whole sign-off with ``--release``: SIGNOFF FAIL on the cell area goal
+       alone, record 26 of 26; own checks as ``r89``'s
+     - +28.9 func SS (sign-off)
+     - 0
+     - +15.9 func FF (sign-off)
+     - 1 edge into the reserve
+     - 0 (sign-off deck)
+     - 105,114 / 14,815.0
+     - ``r88_release_2_3_record_run.rst``

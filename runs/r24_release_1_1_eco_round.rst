@@ -190,9 +190,9 @@ Checks of the rounds, run by hand on their layouts before the sign-off runs
        plain flops and are on no chain
    * - four-state start, patched RTL and ECO netlist
      - pass; the bad sequence fails on the netlist too
-   * - equivalence of the ECO netlist with the patched RTL (eqcheck)
-     - EQUIVALENT; release 1.0's final netlist against the same RTL is
-       NOT-EQUIVALENT on ``axil_bresp[1]``, as it must be
+   * - equivalence of the ECO netlist with the patched RTL
+     - proved equal; release 1.0's final netlist against the same RTL is
+       proved unequal on ``axil_bresp[1]``, as it must be
    * - abstract and pin order against release 1.0's
      - equal, byte for byte
    * - release 1.0 rebuilt in a clean clone

@@ -38,7 +38,7 @@ Four own checks failed:
   within 10.8 um (11.0, 11.0 and 12.0 um), and the cell area outside the
   spares was 14,356.5 um2 against the plan's 13,802.7 um2.
 - Equivalence of the final netlist with the patched RTL: no answer within
-  its 1,200 s (INCONCLUSIVE, exit 2), with 2,129 registers of the layout
+  its 1,200 s, with 2,129 registers of the layout
   paired with none of the RTL's. Sign-off's own equivalence check (6 of 6)
   and gate-level simulation (24 of 24) passed on the same netlist. The bad
   case still failed as it must, on ``axil_bresp[1]``.
