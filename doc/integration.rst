@@ -562,9 +562,13 @@ laid out again in the same flow: the completion timer, late completions, the
 fill rate, misses in flight and reset assertion. Periods, port budgets,
 outline, pins, pin order, supply pins and the spare plan are release 2.2's.
 ``make signoff-fast-spares`` and then ``make views-fast-spares`` build
-release 2.3's views into ``build/fast_spares/views``; they have not been
-built for release 2.3 yet, so its abstract has not been compared with
-release 2.2's. Release 2.2's views are built at its tag, ``v2.2``.
+release 2.3's views into ``build/fast_spares/views``, read each back as
+the top level would, and compare the abstract and pin order with release
+1.0's, which the target builds from tag ``v2.2`` in a worktree of its own
+(this checkout's release 1.0 flow now lays out release 2.3's RTL). On the
+layout of run ``r89`` they were built and read back, and the abstract and
+pin order came out equal to release 1.0's (run ``r91``). Release 2.2's
+views are built at its tag, ``v2.2``.
 
 Three of the repairs change what the neighbours see:
 
@@ -603,8 +607,8 @@ gave SIGNOFF PASS with the release bars, with no open row, and its trial
 metal-only round passed its whole sign-off with the base layers kept
 (``r72``).
 Release 2.3 is not signed off. Its record run ``r89`` (``b92ebc7``) failed
-only the project's cell area goal (14,815.0 um2 against 14,122.29 um2), and
-its views have not been built. The README lists what is open.
+only the project's cell area goal (14,815.0 um2 against 14,122.29 um2). The
+README lists what is open.
 Beside the sign-off, in releases 1.0 and 1.1 global route ends with one
 edge over capacity by one track (detailed routing is clean), and scan_clk's
 skew in shift mode keeps 6.7 ps to its 80 ps limit. Release 2.0's global
