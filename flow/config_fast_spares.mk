@@ -4,6 +4,19 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))config_fast_lp.mk
 include $(dir $(lastword $(MAKEFILE_LIST)))spare_plan.mk
 
+# Cells that the flow may not add
+# Release 1.0's list, but the delay cells HB1xp67 to HB4xp67 are free for
+# hold repair. The kit's list bars every cell of the xp drives, and hold
+# repair then strings BUFx2 and BUFx4 cells: at FF into 1.44 fF, BUFx2_R
+# gives 12.8 ps in 0.073 um2 and BUFx4_R about 16 ps in 0.102 um2, where
+# HB2xp67_R gives 23.7 ps in 0.073 um2 and HB4xp67_R 40.7 ps in 0.102 um2.
+# The layout already holds about 5,500 INVxp33 cells from the scan swap.
+# The port buffers stay BUFx3_ASAP7_75t_SL, which the flow took before as
+# the smallest buffer; HB1xp67 would take that place now.
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx3_ASAP7_75t_SL
+export FLOW_DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* F*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* \
+  N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4*
+
 # Floorplan
 # The outline stays release 1.0's. The 64-place in-flight page table and the
 # second fill context add about 2,700 registers, 6.5% of the synthesized
@@ -49,10 +62,18 @@ export GATED_LEAF_MAX_DISTANCE = 20
 # route overflowed there (r57 to r59), so they go after global route.
 export SLACK_SWAP_MARGIN = 64
 export SLACK_SWAP_KEEP = 54
-# Hold buffers go where their loads keep 40 ps of hold slack without them,
-# the hold bound of the giveback (hold_buffers_spares.tcl), since r60 still
-# had 12,925.5 um2 outside the spares.
-export HOLD_BUFFER_KEEP = 40
+# Hold buffers go where their loads keep HOLD_BUFFER_KEEP ps of hold slack
+# without them (hold_buffers_spares.tcl), since r60 still had 12,925.5 um2
+# outside the spares: 25 ps, the hold margin of 15 ps and 10 ps for the
+# estimate, where release 2.2 kept 40 ps. Chains into scan inputs go too,
+# and the ECO round in func mode gives hold buffers back once more on the
+# routed layout, down to 10 ps (eco_func_spares.tcl). On release 2.3's
+# layout, hold buffers took 788.5 um2 of r89's 14,815.0 um2 of cells
+# (runs record r93 to r106).
+export HOLD_BUFFER_KEEP = 25
+export HOLD_BUFFER_SCAN_INPUTS = 1
+export ECO_HOLD_BUFFER_KEEP = 10
+export ECO_HOLD_BUFFER_SETUP_FLOOR = 0
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/post_global_route_spares.tcl
 
 # ECO round
@@ -79,3 +100,10 @@ export MACRO_LEAF_MAX_DISTANCE = 15
 # r88 read 66.0 ps of clock slew at TT at 21 register pins (limit 60).
 export GATE_DRIVE_CELL = ICGx2_ASAP7_75t_SL
 export GATE_DRIVE_MIN_DISTANCE = 12
+
+# Global route
+# M2 to M4 keep 90% of their tracks back in the strip under the south SRAM
+# row (flow/scripts/pre_global_route_fast.tcl): with the delay cells freed,
+# global route ended with six edges a track into the reserve there (r96),
+# and with the strip adjustment one (r99).
+export SOUTH_STRIP_ADJUSTMENT = 0.9

@@ -6,8 +6,12 @@
 # loads keep HOLD_BUFFER_KEEP ps of hold slack without it and the worst
 # setup slack does not fall, in batches from the most slack down, and a
 # buffer whose loads fall short comes back. Buffers that lead to a scan
-# input stay, since shift mode clocks the chains by scan_clk, whose tree the
-# func constraints here do not time.
+# input go too where HOLD_BUFFER_SCAN_INPUTS is 1: the func constraints here
+# do not time the chains on scan_clk's tree, but on r89's routed layout
+# sign-off's hold slack at each of the 16,974 scan inputs came within 1.3 ps
+# of the func-mode figure at FF, and was never lower by more than 0.03 ps,
+# except at three scan inputs, where shift mode read 14 ps and
+# more above func mode. The ECO round in shift mode repairs what is short.
 
 proc hold_buffer_loads {inst} {
   set net [[$inst findITerm Y] getNet]
@@ -39,6 +43,54 @@ proc reaches_scan_input {inst} {
       }
     }
     set frontier $next
+  }
+  return 0
+}
+
+# A chain of hold buffers that ends at a macro pin or starts on a net of a
+# port: where HOLD_BUFFER_KEEP_EDGES is 1, the giveback leaves these alone,
+# because the routed wires there read several ps away from the estimate that
+# the giveback times by (SRAM address and enable pins, and the receive
+# stream's registers behind tlp_rx).
+proc reaches_macro {inst} {
+  set frontier [list $inst]
+  while {[llength $frontier]} {
+    set next {}
+    foreach buffer $frontier {
+      foreach iterm [hold_buffer_loads $buffer] {
+        set load [$iterm getInst]
+        if {[[$load getMaster] isBlock]} {
+          return 1
+        }
+        if {[string match hold* [$load getName]]} {
+          lappend next $load
+        }
+      }
+    }
+    set frontier $next
+  }
+  return 0
+}
+
+proc fed_by_port {inst} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match hold* [$driver getName]]} {
+      return 0
+    }
+    set inst $driver
   }
   return 0
 }
@@ -115,7 +167,15 @@ proc restore_buffer {saved} {
 
 set block [ord::get_db_block]
 set keep $::env(HOLD_BUFFER_KEEP)
+set scan_inputs [expr {[info exists ::env(HOLD_BUFFER_SCAN_INPUTS)] && $::env(HOLD_BUFFER_SCAN_INPUTS)}]
+set keep_edges [expr {[info exists ::env(HOLD_BUFFER_KEEP_EDGES)] && $::env(HOLD_BUFFER_KEEP_EDGES)}]
+set batch_restore [expr {[info exists ::env(HOLD_BUFFER_BATCH_RESTORE)] && $::env(HOLD_BUFFER_BATCH_RESTORE)}]
 set floor [sta::worst_slack -max]
+# A round that repairs setup afterwards may let the worst setup slack fall to
+# HOLD_BUFFER_SETUP_FLOOR ps, where that is under the worst slack now.
+if {[info exists ::env(HOLD_BUFFER_SETUP_FLOOR)] && $::env(HOLD_BUFFER_SETUP_FLOOR) ne ""} {
+  set floor [expr {min($floor, $::env(HOLD_BUFFER_SETUP_FLOOR))}]
+}
 
 # Each pass takes the last buffer of each chain, so passes repeat while they
 # take out a tenth of what the first one did.
@@ -123,13 +183,14 @@ set first_pass 0
 for {set pass 1} {$pass <= 4} {incr pass} {
   set candidates {}
   foreach inst [$block getInsts] {
-    if {![string match hold* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+    if {![string match hold* [$inst getName]] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
       continue
     }
     # In a chain of hold buffers only the last one goes, so that no buffer's
     # loads are taken out with it
     set loads [hold_buffer_loads $inst]
-    if {![llength $loads] || [reaches_scan_input $inst]
+    if {![llength $loads] || (!$scan_inputs && [reaches_scan_input $inst])
+        || ($keep_edges && ([reaches_macro $inst] || [fed_by_port $inst]))
         || [lsearch -glob [lmap iterm $loads { [$iterm getInst] getName }] hold*] >= 0} {
       continue
     }
@@ -152,13 +213,26 @@ for {set pass 1} {$pass <= 4} {incr pass} {
       lappend taken [bypass_buffer $inst]
     }
     estimate_parasitics -global_routing
+    # Where HOLD_BUFFER_BATCH_RESTORE is 1, every load is timed with the
+    # whole batch out, and the buffers whose loads fall short come back
+    # together; restored one at a time, each timing query after a restore
+    # updates the timing again, and a batch of 3,310 in the ECO round took
+    # over ten minutes that way.
     set kept {}
+    set short {}
     foreach saved $taken {
       if {[worst_load_hold [lindex $saved 6]] < $keep} {
-        restore_buffer $saved
+        if {$batch_restore} {
+          lappend short $saved
+        } else {
+          restore_buffer $saved
+        }
       } else {
         lappend kept $saved
       }
+    }
+    foreach saved $short {
+      restore_buffer $saved
     }
     if {[sta::worst_slack -max] >= $floor} {
       incr removed [llength $kept]

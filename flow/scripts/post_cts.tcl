@@ -1,5 +1,10 @@
 # Clock tree completion, port budgets from the built tree, then repair
 
+# Repair settings of the tools, where the make include names a file of them
+if {[info exists ::env(REPAIR_SETTINGS_TCL)] && $::env(REPAIR_SETTINGS_TCL) ne ""} {
+  source $::env(REPAIR_SETTINGS_TCL)
+}
+
 set block [ord::get_db_block]
 
 # Macro clock pins on the nearest leaf of their tree

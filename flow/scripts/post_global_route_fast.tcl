@@ -3,7 +3,7 @@
 set block [ord::get_db_block]
 
 proc is_buffer {inst} {
-  return [regexp {^(BUF|INV|TIE)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|HB|INV|TIE)} [[$inst getMaster] getName]]
 }
 
 # Port buffers
