@@ -135,6 +135,11 @@ SIGNOFF_SPEF_DIR := $(PROJECT_DIR)/build/signoff/$(DESIGN)/parasitics
 # and the mode's round starts from its database.
 ECO_START ?= $(ORFS_RESULTS)/6_final.odb
 ECO_MODE_SDC ?= $(ORFS_RESULTS)/6_1_fill.sdc
+# ECO_FUNC_PRE_REPAIR_TCL names a hook for the func-mode round, before its
+# repair, and ECO_MODE_HOLD_MARGIN the mode's round's hold margin where it is
+# not the flow's.
+ECO_FUNC_PRE_REPAIR_TCL ?=
+ECO_MODE_HOLD_MARGIN ?=
 
 # The eco variant's final layout is the one signed off, and the one the
 # clock, Vt and scan checks read.
@@ -153,7 +158,7 @@ $(SIGNED_DEF): $(FINAL_DEF) $(PROJECT_DIR)/flow/scripts/eco.tcl
 	    ECO_OUT=$(ECO_RESULTS)/6_1_func.odb ECO_DEF=$(ECO_RESULTS)/6_1_func.def \
 	    FAST_LIBS="$(FAST_LIB_FILES)" SLOW_LIBS="$(SLOW_LIB_FILES)" PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
 	    $(ORFS_LATE) FLOW_VARIANT=eco SETUP_SLACK_MARGIN=$(ECO_FUNC_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_FUNC_HOLD_MARGIN) \
-	    ECO_PRE_REPAIR_TCL= run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco.tcl \
+	    ECO_PRE_REPAIR_TCL=$(ECO_FUNC_PRE_REPAIR_TCL) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco.tcl \
 	    > $(ORFS_WORK)/logs/asap7/$(DESIGN)/eco/eco_func.log 2>&1 || { tail -30 $(ORFS_WORK)/logs/asap7/$(DESIGN)/eco/eco_func.log; exit 1; }; \
 	  test -f $(ECO_RESULTS)/6_1_func.odb || { tail -30 $(ORFS_WORK)/logs/asap7/$(DESIGN)/eco/eco_func.log; exit 1; }; \
 	fi
@@ -161,7 +166,8 @@ $(SIGNED_DEF): $(FINAL_DEF) $(PROJECT_DIR)/flow/scripts/eco.tcl
 	  ECO_SPEF_DIR= \
 	  ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_DEF=$(ECO_RESULTS)/6_1_fill.def \
 	  FAST_LIBS="$(FAST_LIB_FILES)" SLOW_LIBS="$(SLOW_LIB_FILES)" PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
-	  $(ORFS_LATE) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco.tcl \
+	  $(ORFS_LATE) FLOW_VARIANT=eco $(if $(ECO_MODE_HOLD_MARGIN),HOLD_SLACK_MARGIN=$(ECO_MODE_HOLD_MARGIN)) \
+	  run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco.tcl \
 	  > $(ORFS_WORK)/logs/asap7/$(DESIGN)/eco/eco.log 2>&1 || { tail -30 $(ORFS_WORK)/logs/asap7/$(DESIGN)/eco/eco.log; exit 1; }
 	test -f $(ECO_RESULTS)/6_1_fill.odb || { tail -30 $(ORFS_WORK)/logs/asap7/$(DESIGN)/eco/eco.log; exit 1; }
 	cp $(ORFS_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc

@@ -25,14 +25,22 @@ include $(PROJECT_DIR)/flow/spare_plan.mk
 SP_HOOKS := $(PROJECT_DIR)/flow/config_fast_lp.mk $(PROJECT_DIR)/flow/spare_plan.mk $(LP_HOOKS) \
   $(addprefix $(PROJECT_DIR)/flow/scripts/,unloaded_ties.tcl spares.tcl post_global_place_spares.tcl \
   post_global_route_spares.tcl hold_buffers_spares.tcl eco_repair_spares.tcl eco_macro_leaves.tcl \
-  eco_gate_drive.tcl)
+  eco_gate_drive.tcl eco_func_spares.tcl) $(PROJECT_DIR)/tools/repair_settings.tcl
 
 SP_GRADE_VARS = NUM_CORES=$(GRADE_THREADS) FLOW_BUILD=$(SP_BUILD)/flow FLOW_CONFIG=$(SP_CONFIG) \
   FLOW_EXTRA_HOOKS="$(SP_CONFIG) $(SP_HOOKS)" RTL_FILES="$(ECO_RTL_FILES)" FUNC_SDC=$(GRADE_FUNC_SDC) \
   SHIFT_SDC=$(GRADE_SHIFT_SDC) FLOW_SDC=$(SP_FLOW_SDC) ECO_MODE_SDC=$(GRADE_SHIFT_SDC) \
   SYNTH_LIB_FILES="$(GRADE_SYNTH_LIB_FILES)" -o $(SP_SYNTH_NETLIST)
 # Release 2.3's func-mode ECO round and its margins (flow/config_fast_spares.mk)
-SP_GRADE_VARS += ECO_FUNC_SDC=$(SP_FLOW_SDC) ECO_FUNC_SETUP_MARGIN=30 ECO_FUNC_HOLD_MARGIN=5
+SP_GRADE_VARS += ECO_FUNC_SDC=$(SP_FLOW_SDC) ECO_FUNC_SETUP_MARGIN=30 ECO_FUNC_HOLD_MARGIN=5 \
+  ECO_FUNC_PRE_REPAIR_TCL=$(PROJECT_DIR)/flow/scripts/eco_func_spares.tcl ECO_MODE_HOLD_MARGIN=5
+# Release 2.3's repair settings of the router (tools/repair_settings.tcl), read
+# at global placement, after the tree, at global route and in the ECO rounds
+SP_REPAIR_SETTINGS := $(PROJECT_DIR)/tools/repair_settings.tcl
+REPAIR_HOLD_PADDING ?= 0
+REPAIR_SPEND_SLACK ?= 0
+SP_GRADE_VARS += REPAIR_SETTINGS_TCL=$(SP_REPAIR_SETTINGS) PRE_GLOBAL_PLACE_TCL=$(SP_REPAIR_SETTINGS) \
+  REPAIR_HOLD_PADDING=$(REPAIR_HOLD_PADDING) REPAIR_SPEND_SLACK=$(REPAIR_SPEND_SLACK)
 SP_OVERRIDES = GRADE_FLOORPLAN_CASE=floorplan_fast_spares_bad GRADE_BUILD=$(SP_BUILD) GRADE_CONFIG=$(SP_CONFIG) GRADE_SIGNOFF_CONFIG=$(SP_SIGNOFF_CONFIG) \
   GRADE_SIGNOFF_OUT=$(SP_SIGNOFF_OUT) GRADE_VARS='$(SP_GRADE_VARS)' -o grade-synth
 SP_MAKE = $(MAKE) --no-print-directory $(SP_OVERRIDES)
