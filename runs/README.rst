@@ -844,3 +844,47 @@ decided something.
      - 0 (sign-off deck)
      - 105,114 / 14,815.0
      - ``r88_release_2_3_record_run.rst``
+   * - r93
+     - ``c437dc8`` with hold repair unpadded
+     - ``make sp-flow`` (trial)
+     - +33.5 func (flow)
+     - 0
+     - +14.2 (flow)
+     - 2 edges into the reserve
+     -
+     - 14,434.5 um2
+     - ``r93_release_2_3_area_trials.rst``
+   * - r94 to r105
+     - ``c437dc8`` with the trial settings
+     - ``make sp-flow`` (trials; four stopped at global route, three in
+       the ECO round)
+     - +28.2 to +41.4 func (flow)
+     - 0
+     - +2.1 to +14.7 (flow)
+     - up to six edges into the reserve or one over its tracks
+     -
+     - 14,078.2 to 14,413.8 um2
+     - ``r93_release_2_3_area_trials.rst``
+   * - r106
+     - ``433a605``, clean clone (final DEF ``9f46aa12...``)
+     - ``make sp-flow`` at eight threads: the layout of ``r104``, cell for
+       cell
+     - +28.2 func (flow)
+     - 0
+     - +2.1 func, +5.0 shift (flow)
+     - 1 edge into the reserve
+     -
+     - 14,078.2 um2
+     - ``r93_release_2_3_area_trials.rst``
+   * - r107
+     - ``433a605`` (``r106``'s layout)
+     - sign-off with ``--record --only placement,power,slack,goals``: the
+       record rows of those checks renewed (goals errored on the bench
+       figures that such a run does not measure)
+     - +40.1 func SS (sign-off)
+     - 0
+     - +0.9 shift FF (sign-off)
+     -
+     -
+     - 100,423 placed / 14,078.2 um2
+     - ``r93_release_2_3_area_trials.rst``
