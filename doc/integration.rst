@@ -566,8 +566,8 @@ release 2.3's views into ``build/fast_spares/views``, read each back as
 the top level would, and compare the abstract and pin order with release
 1.0's, which the target builds from tag ``v2.2`` in a worktree of its own
 (this checkout's release 1.0 flow now lays out release 2.3's RTL). On the
-layout of run ``r89`` they were built and read back, and the abstract and
-pin order came out equal to release 1.0's (run ``r91``). Release 2.2's
+layout of run ``r108`` they were built and read back, and the abstract and
+pin order came out equal to release 1.0's (run ``r109``). Release 2.2's
 views are built at its tag, ``v2.2``.
 
 Three of the repairs change what the neighbours see:
@@ -588,9 +588,11 @@ Three of the repairs change what the neighbours see:
   and one Translation Request leaves every three core cycles at most, so the
   lookup ports run at the slot costs of the interface.
 
-Its latest clock arrivals at SS with late derates are 337.6 ps for clk_core
-(mean 318.4 ps), 346.0 ps for clk_dev and 303.3 ps for clk_sec, inside the
-budgets above, measured on the layout of run ``r89``. With 16,084 clk_core
+Its latest clock arrivals at SS with late derates are 336.6 ps for clk_core
+(mean 309.7 ps), 391.0 ps for clk_dev (mean 382.6 ps) and 314.7 ps for
+clk_sec, inside the budgets above, measured on the layout of its release
+run ``r108``. clk_dev lands 73 ps after clk_core there, and flops that
+cross between the two differ by up to 73.1 ps at SS (limit 80 ps). With 16,084 clk_core
 sinks the tree is built from clusters of up to 50 registers within 60 um,
 and a clock gate drives its registers without a buffer where they lie
 within 20 um of it; a gate with a register over 12 um away is an ICGx2.
@@ -606,9 +608,10 @@ Release 2.2 is signed off too: run ``r71`` (``aca9d5c``, tagged ``v2.2``)
 gave SIGNOFF PASS with the release bars, with no open row, and its trial
 metal-only round passed its whole sign-off with the base layers kept
 (``r72``).
-Release 2.3 is not signed off. Its record run ``r89`` (``b92ebc7``) failed
-only the project's cell area goal (14,815.0 um2 against 14,122.29 um2). The
-README lists what is open.
+Release 2.3 is signed off: its release run ``r108`` (``b5a9b4e``, tagged
+``v2.3``) gave SIGNOFF PASS with the release bars. The own equivalence proof
+of its netlists against the RTL stands open by rows of ``signoff/pending``,
+and the README lists what else is open.
 Beside the sign-off, in releases 1.0 and 1.1 global route ends with one
 edge over capacity by one track (detailed routing is clean), and scan_clk's
 skew in shift mode keeps 6.7 ps to its 80 ps limit. Release 2.0's global

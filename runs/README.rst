@@ -886,5 +886,27 @@ decided something.
      - +0.9 shift FF (sign-off)
      -
      -
-     - 100,423 placed / 14,078.2 um2
+     - 96,484 / 14,078.2
+     - ``r93_release_2_3_area_trials.rst``
+   * - r108
+     - ``b5a9b4e``, clean clone (final DEF ``9f46aa12...``, rebuilt)
+     - whole sign-off with ``--release``: SIGNOFF PASS, 29 passed, record
+       26 of 26; own checks passed but the final netlist's proof (OPEN)
+     - +40.1 func SS (sign-off)
+     - 0
+     - +0.9 shift FF (sign-off)
+     - 1 edge into the reserve
+     - 0 (sign-off deck)
+     - 96,484 / 14,078.2
+     - ``r93_release_2_3_area_trials.rst``
+   * - r109
+     - ``b5a9b4e`` (``r108``'s layout)
+     - hand-off views, read-back and their bad cases; abstract and pin order
+       against release 1.0's built at ``v2.2``: equal
+     -
+     -
+     -
+     -
+     -
+     -
      - ``r93_release_2_3_area_trials.rst``

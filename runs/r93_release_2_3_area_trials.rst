@@ -190,3 +190,51 @@ SLVT share rose from 13.8% to 17.7%, and leakage with it. The wire length
 (888,394 um by the database's wires against 887,168 um for ``r89``'s) was
 not renewed, since it moved by 0.14%. The renewed rows are committed in
 ``runs/signoff.csv``.
+
+r108
+----
+
+``make signoff-fast-spares SIGNOFF_FLAGS=--release`` in the same clone at
+``b5a9b4e``, with ``r107``'s rows committed. The target built the layout
+again from synthesis (final DEF ``9f46aa12...`` once more, byte for byte),
+then ran the whole sign-off and the own checks: 79 minutes 36 seconds in
+all. The sign-off's lines::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  slack        36 of 36 items passed, 762 s
+  PASS  power        4 of 4 items passed, 1698 s
+  PASS  drc          3 of 3 items passed, 2117 s
+  PASS  gatesim      24 of 24 items passed, 2199 s
+  PASS  ir           2 of 2 items passed, 2233 s
+  PASS  routing      6 of 6 items passed, 2293 s
+  PASS  mutants      2 of 2 items passed, 2609 s
+  PASS  clocks       16 of 16 items passed, 3918 s
+  PASS  goals        6 of 6 items passed, 0 s
+  PASS  record       26 of 26 items passed, 0 s
+  SIGNOFF PASS holbeach_atc_fast_spares: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+(the other passing checks: placement, size, structure, grid, design,
+crossings, equiv, lvs, coverage, bench, electrical, parasitics, corners,
+rtl, macros, exceptions, constrained, sdc). Figures: setup +40.1 / +171.0 /
++228.5 ps in func mode and +60.0 / +266.8 / +370.4 ps in shift mode at SS
+/ TT / FF; hold +11.0 / +11.5 / +3.7 ps and +13.2 / +7.4 / +0.9 ps; clock
+slew 47.9 ps; IR drop 2.51%; power 77.374 mW, 23.131 mW outside the
+memories; cell area 14,078.2 um2 over 96,484 cells; utilization 60.3%;
+wire 886,077 um; mutants 28 of 30 and 17 of 20. The own checks all passed
+but the final netlist's equivalence proof, OPEN by its row: clk_core's
+latest sink 336.6 ps at SS (mean 309.7 ps, skew 51.2 ps), clk_dev's 391.0
+ps (mean 382.6 ps), clk_sec's 314.7 ps; scan_clk's skew 67.0 ps at SS and
+47.6 ps at FF; crossing arrival difference 73.1 ps at SS and 32.0 ps at FF
+over 1,544 flops; SLVT 17.7%; the spare check and its bad cases, the
+metal-only ECO stage's bad edit lists, scan shift and the four-state start
+of the netlist with their bad cases, the floorplan and its bad cases.
+
+r109
+----
+
+``make views-fast-spares`` in the same clone after ``r108``: 5 minutes 21
+seconds. The views of ``r108``'s layout were written one corner to a
+session, and the LEF, GDS, top read-back (func and shift at SS),
+parasitics read-back and their bad cases passed; release 1.0's layout was
+built from tag ``v2.2`` in a worktree, and the abstract and pin order of
+release 2.3's views came out equal to its. The views are not committed.
