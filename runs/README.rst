@@ -867,8 +867,8 @@ decided something.
      - ``r93_release_2_3_area_trials.rst``
    * - r106
      - ``433a605``, clean clone (final DEF ``9f46aa12...``)
-     - ``make sp-flow`` at eight threads: the layout of ``r104``, cell for
-       cell
+     - ``make sp-flow`` at eight threads: ``r104``'s final DEF, byte for
+       byte
      - +28.2 func (flow)
      - 0
      - +2.1 func, +5.0 shift (flow)

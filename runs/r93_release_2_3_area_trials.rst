@@ -5,9 +5,10 @@ Release 2.3's record run ``r89`` passed every sign-off check but the cell
 area goal: 14,815.0 um2 against 14,122.29 um2. These runs looked for the
 cause in ``r89``'s layout and took it out of the flow. Each trial is
 ``make sp-flow`` in a worktree of ``c437dc8`` with the changes of
-``7f5f823`` and ``433a605`` as they then stood, most at four threads; a
-trial at four and one at eight threads gave the same layout cell for cell
-(``r96``, ``r97``). Cell area is counted as sign-off counts it (Liberty
+``7f5f823`` and ``433a605`` as they then stood, most at four threads. The
+same settings at four and at eight threads gave the same global-route
+report (``r96``) and the same cells, each by name, master and area
+(``r97``). Cell area is counted as sign-off counts it (Liberty
 area of every cell but taps, fill and macros), from the final database;
 slack is the flow's own at the end of the ECO rounds. None of these
 layouts was signed off.
@@ -15,7 +16,8 @@ layouts was signed off.
 Where the area was
 ------------------
 
-By kind, in ``r89``'s final layout (um2):
+By kind, in ``r89``'s final layout (um2; counted from the database by a
+script of the session, not committed, whose total equals sign-off's):
 
 .. list-table::
    :header-rows: 1
@@ -158,8 +160,8 @@ r106
 ----
 
 ``make sp-flow`` at eight threads in a clean clone of ``433a605``.
-It reproduced ``r104``'s final layout cell for cell (final DEF
-``9f46aa12...``, 14,078.2 um2), in 10 minutes 21 seconds. Global route
+It reproduced ``r104``'s final DEF byte for byte (``9f46aa12...``,
+14,078.2 um2), in 10 minutes 21 seconds. Global route
 ended with one edge a track into the reserve. The spare check passed:
 13,758.6 um2 outside the spares (bound 13,802.7), 2,560 spares, every row
 within 31.0 um of one. SLVT came to 17.7% (own bound 20%).
