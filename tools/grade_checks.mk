@@ -1,7 +1,7 @@
 # Release 2.0 sign-off, hand-off views and CI (laypnr, poppy, eqcheck)
 # Included at the end of grade.mk. The own checks are those of flow.mk and
 # eco.mk, run by a recursive make on the grade's final layout, constraints and
-# sign-off extraction. Their keys in signoff/pending start with fast-.
+# sign-off extraction. Their keys in tb/pending start with fast-.
 
 # Final layout and where the checks write
 # GRADE_CHECK_DIR holds the reports, logs and views of the checks, apart from
@@ -46,7 +46,7 @@ fast-own-checks: grade-flow $(SIGNED_DEF)
 	  check=$${entry%:*}; \
 	  case $${entry#*:} in layout) vars='$(GRADE_LAYOUT_VARS)';; placed) vars='$(GRADE_VARS)';; *) vars='$(GRADE_OTHER_VARS)';; esac; \
 	  if eval $(MAKE) --no-print-directory $$check $$vars; then echo "PASS  $$check"; \
-	  elif grep -q "^fast-$$check " signoff/pending; then echo "OPEN  $$check"; \
+	  elif grep -q "^fast-$$check " tb/pending; then echo "OPEN  $$check"; \
 	  else echo "FAIL  $$check"; status=1; fi; \
 	done; exit $$status
 

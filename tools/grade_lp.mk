@@ -81,7 +81,7 @@ lp-early: lp-design lp-check
 
 # Whole sign-off of release 2.1, then its own checks
 # Release 2.0's twelve own checks on this layout, the SLVT share held to
-# release 2.0's, and its bad case. Keys in signoff/pending start with lp-.
+# release 2.0's, and its bad case. Keys in tb/pending start with lp-.
 .PHONY: signoff-fast-lp lp-own-checks lp-check-vt lp-check-vt-bad
 signoff-fast-lp: lp-flow lp-design $(SIGNED_DEF)
 	signoff run $(LP_SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(LP_SIGNOFF_OUT); status=$$?; \
@@ -92,7 +92,7 @@ lp-own-checks: lp-flow $(SIGNED_DEF)
 	if $(LP_MAKE) fast-own-checks -o grade-flow -o $(SIGNED_DEF); then :; else status=1; fi; \
 	for check in lp-check-vt lp-check-vt-bad; do \
 	  if $(MAKE) --no-print-directory $$check -o lp-flow; then echo "PASS  $$check"; \
-	  elif grep -q "^$$check " signoff/pending; then echo "OPEN  $$check"; \
+	  elif grep -q "^$$check " tb/pending; then echo "OPEN  $$check"; \
 	  else echo "FAIL  $$check"; status=1; fi; \
 	done; exit $$status
 

@@ -173,7 +173,7 @@ include $(PROJECT_DIR)/tools/spares_checks.mk
 # Release 2.1's fourteen own checks on this layout, the spare inventory
 # against the plan with the cell area outside it, their bad cases and the
 # metal-only ECO stage's bad edit lists. Keys in
-# signoff/pending start with sp-.
+# tb/pending start with sp-.
 SP_OWN_CHECKS := sp-check-vt lp-check-vt-bad sp-check-spares sp-check-spares-bad sp-metal-eco-bad
 
 # The metal-only ECO stage's bad edit lists, on this release's base
@@ -192,7 +192,7 @@ sp-own-checks: sp-flow $(SIGNED_DEF)
 	if $(SP_MAKE) fast-own-checks -o grade-flow -o $(SIGNED_DEF); then :; else status=1; fi; \
 	for check in $(SP_OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check -o sp-flow; then echo "PASS  $$check"; \
-	  elif grep -q "^$$check " signoff/pending; then echo "OPEN  $$check"; \
+	  elif grep -q "^$$check " tb/pending; then echo "OPEN  $$check"; \
 	  else echo "FAIL  $$check"; status=1; fi; \
 	done; exit $$status
 
@@ -243,11 +243,11 @@ sp-floorplan-bad:
 	+$(SP_MAKE) grade-floorplan-bad
 
 # The placed netlist's equivalence counts as open, not failed, only where
-# signoff/pending lists sp-eqcheck; the part then prints OPEN and goes on.
+# tb/pending lists sp-eqcheck; the part then prints OPEN and goes on.
 sp-ci-placed: sp-check sp-design
 	@status=0; \
 	if $(MAKE) --no-print-directory sp-eqcheck; then echo "PASS  sp-eqcheck"; \
-	elif grep -q "^sp-eqcheck " signoff/pending; then echo "OPEN  sp-eqcheck"; \
+	elif grep -q "^sp-eqcheck " tb/pending; then echo "OPEN  sp-eqcheck"; \
 	else echo "FAIL  sp-eqcheck"; status=1; fi; \
 	$(MAKE) --no-print-directory sp-early || status=1; exit $$status
 
