@@ -39,7 +39,7 @@ function:
 # project's; they run at their tags.
 # Each part's output goes to the screen and to build/ci/PART.log; the run
 # ends with a line for each part, the checks that failed but stand open by a
-# row of signoff/pending, and, for a part that failed, the lines of its log
+# row of tb/pending, and, for a part that failed, the lines of its log
 # that name a failure and its last lines, so that the end of CI's output
 # says which part failed and why.
 CI_PARTS := sp-function eco-patch-bad sp-floorplan-bad sp-ci-placed
@@ -58,7 +58,7 @@ ci:
 	  printf "%-5s %-16s %5s s\n" $$result $$part "$$(sed -n 2p $(CI_LOGS)/$$part.status 2>/dev/null)"; \
 	done; \
 	if grep -q "^OPEN " $(CI_LOGS)/*.log; then \
-	  echo; echo "Checks that failed and stand open by a row of signoff/pending:"; grep -h "^OPEN " $(CI_LOGS)/*.log; \
+	  echo; echo "Checks that failed and stand open by a row of tb/pending:"; grep -h "^OPEN " $(CI_LOGS)/*.log; \
 	fi; \
 	for part in $(CI_PARTS); do \
 	  [ "$$(head -n 1 $(CI_LOGS)/$$part.status 2>/dev/null)" = 0 ] && continue; \
@@ -74,7 +74,7 @@ sp-function: sp-design
 	signoff run signoff/holbeach_atc_fast_spares.toml -j 8 --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/sp_function
 
 # Whole sign-off of the final layout, then the project's own checks. An own
-# check that fails counts as open only where signoff/pending lists its key.
+# check that fails counts as open only where tb/pending lists its key.
 OWN_CHECKS := check-clock-tree check-crossing-skew check-vt check-scan-shift check-four-state \
   check-clocks-bad check-scan-shift-bad check-four-state-bad
 
@@ -82,14 +82,14 @@ signoff: flow-eco
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/holbeach_atc; status=$$?; \
 	for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check; then echo "PASS  $$check"; \
-	  elif grep -q "^$$check " signoff/pending; then echo "OPEN  $$check"; \
+	  elif grep -q "^$$check " tb/pending; then echo "OPEN  $$check"; \
 	  else echo "FAIL  $$check"; status=1; fi; \
 	done; exit $$status
 
 # Release 1.1
 # Rebuilds release 1.0's layout, applies the patch and the ECO round, then
 # runs the ECO configuration's whole sign-off and the own checks on the
-# changed layout and the patched RTL. Their keys in signoff/pending start
+# changed layout and the patched RTL. Their keys in tb/pending start
 # with eco-. The checks that read the layout get its paths; -o keeps the
 # recursive make from taking the new layout for release 1.0's.
 ECO_SIGNOFF_CONFIG := signoff/holbeach_atc_eco.toml
@@ -113,7 +113,7 @@ signoff-eco: eco-layout
 	  check=$${entry%:*}; \
 	  case $${entry#*:} in layout) vars='$(ECO_LAYOUT_VARS)';; rtl) vars='$(ECO_RTL_VARS)';; *) vars=;; esac; \
 	  if eval $(MAKE) --no-print-directory $$check $$vars; then echo "PASS  $$check"; \
-	  elif grep -q "^eco-$$check " signoff/pending; then echo "OPEN  $$check"; \
+	  elif grep -q "^eco-$$check " tb/pending; then echo "OPEN  $$check"; \
 	  else echo "FAIL  $$check"; status=1; fi; \
 	done; exit $$status
 
