@@ -70,7 +70,7 @@
     "plusargs": [
       "+test=workload",
       "+test=misses+fill_rate+misses_in_flight",
-      "+test=completions+completion_timer+late_completion",
+      "+test=completions+completion_timer+late_completion+late_completion_reset",
       "+test=invalidation",
       "+test=purge",
       "+test=rebind+pool_empty",

@@ -30,8 +30,9 @@ checks, or the layout run whose record in ``runs/`` gives the figure.
        generation is dropped as an unknown tag. An entry that retires before
        a completion with its tag has been checked (timeout or discard) is
        held and not allocated again until that completion reaches the tag
-       check, or until a core reset. A late completion therefore never
-       matches a later request, whatever the host's completion latency. The
+       check, through a core reset too (R14). A late completion therefore
+       never matches a later request, whatever the host's completion
+       latency. The
        timer runs only from the request's transmission to its completion's
        receipt, so a request held back by credit or by ``tlp_tx_ready``, or
        a completion waiting inside the block, causes no timeout. ATS allows
@@ -194,18 +195,25 @@ checks, or the layout run whose record in ``runs/`` gives the figure.
        sent before the reset matched the tag of a new request on the same
        entry and filled the wrong page.
      - high
-     - A core reset advances every generation exactly once, because every
-       core register takes the synchronized reset at the same clock edge,
-       and it frees the held entries. A completion of a request sent before
-       the reset would match again only once its entry has been allocated
-       about 127 times since, so that case rests on the host's completion
-       latency. Only the power-on reset clears the generations, so the
-       host's outstanding requests must have been discarded before a
+     - A core reset keeps held every OST entry whose request has left on
+       ``tlp_tx`` and whose completion has not been taken from ``tlp_rx``,
+       with its generation, until that completion reaches the tag check,
+       where it is dropped. Every other entry is freed, and its generation
+       advances at its next allocation. Transfers on the edge that takes the
+       reset are noted by registers without a reset, and the entries decide
+       from the reset's third cycle. The held count is rebuilt after the
+       reset by a scan that ends before the lookup ports take lookups. Only
+       the power-on reset frees every entry and clears the generations, so
+       the host's outstanding requests must have been discarded before a
        power-on reset, as the integration notes require.
-     - Runs ``+test=resets+reset_assertion`` and ``+test=protocol``: request
-       in flight, core reset, a new request allocated to the same entry, then
-       the old completion, which is dropped. Bench test ``reset_assertion``
-       checks the edge at which each domain takes its reset.
+     - Bench test ``late_completion_reset`` (run
+       ``+test=late_completion_reset``): a request timed out, and one in
+       flight, at a core reset of minimum length, then allocations at full
+       rate well past the point where the tag would come round, then the
+       old completion, which is dropped and counted. Runs
+       ``+test=resets+reset_assertion`` and ``+test=protocol``; bench test
+       ``reset_assertion`` checks the edge at which each domain takes its
+       reset.
    * - R15
      - An Invalidate Completion was sent while a DMA engine could still use a
        translation that it had received before the invalidation.

@@ -189,13 +189,16 @@ top level.
 Before a power-on reset (all three resets asserted together), the host's
 outstanding ATS Translation Requests from the block must have been discarded,
 so that no completion for one of them reaches the block afterwards. The
-power-on reset restarts the tag generations, and an old completion could then
-match the tag of a new request and fill the cache with the wrong page. A core
-reset alone advances every generation instead, so an old completion is
-dropped unless it comes after its OST entry has been allocated about 127
-times since the reset. Without a reset, the block needs no bound on the
-host's completion latency, and an entry whose request is never answered is
-out of use until the next core reset.
+power-on reset frees every OST entry and restarts the tag generations, and
+an old completion could then match the tag of a new request and fill the
+cache with the wrong page. A core reset alone keeps every entry whose
+request has left on ``tlp_tx`` and whose completion has not been taken from
+``tlp_rx`` held with its tag, so an old completion is dropped however late
+it comes, and the block needs no bound on the host's completion latency.
+The controller must still answer every Translation Request, across a core
+reset too: an entry whose request is never answered stays out of use until
+the power-on reset, and with about 60 such entries the lookup ports take no
+lookups.
 
 A core reset clears the block's count of non-posted credits. Credits that the
 controller granted and that the block had not used are lost to it, so the
@@ -610,7 +613,7 @@ metal-only round passed its whole sign-off with the base layers kept
 (``r72``).
 Release 2.3 is signed off: its release run ``r108`` (``b5a9b4e``, tagged
 ``v2.3``) gave SIGNOFF PASS with the release bars. The own equivalence proof
-of its netlists against the RTL stands open by rows of ``signoff/pending``,
+of its netlists against the RTL stands open by rows of ``tb/pending``,
 and the README lists what else is open.
 Beside the sign-off, in releases 1.0 and 1.1 global route ends with one
 edge over capacity by one track (detailed routing is clean), and scan_clk's

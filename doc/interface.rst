@@ -368,13 +368,14 @@ whose request was taken for transmission owes a completion. If it retires
 before a completion with its tag has been checked (a timeout or a discard),
 its waiters are answered or replay at once, but the entry is held: it is not
 allocated again until a completion with its tag reaches check 1, where it is
-dropped and counted, or until a core reset. A completion of a retired request
-is therefore never taken for another request, however late it comes, and the
-host needs no bound on its completion latency. A request that the host never
-answers keeps its entry out of use until a core reset. Held entries count
-against the replay queue's 64 words when the lookup ports decide to take
-requests, so a miss always finds an entry, and many held entries lower the
-rate that the ports sustain.
+dropped and counted. A core reset keeps such entries held (see Resets). A
+completion of a retired request is therefore never taken for another
+request, however late it comes, and the host needs no bound on its
+completion latency. A request that the host never answers keeps its entry
+out of use until the power-on reset. The lookup ports take a lookup only
+while the replay queue's words, the held entries and the lookups on their
+way come to at most 63, so that a miss always finds an entry. With about 60
+entries held the ports take no lookups at all until some are released.
 
 Entries are allocated round-robin, the next usable entry after the last one
 allocated. An entry is usable when it is free and its partner (the entry 64
@@ -649,14 +650,18 @@ every register unknown cannot form that pulse under a constant reset, so
 there the power-on reset begins with ``rst_core_n`` alone for a few cycles. ``dev_phase`` and ``sec_phase`` are low during the pulse.
 
 A core reset clears the PASID table, the TDI state (every TDI leaves RUN with
-epoch 0), TIMEOUT, the TDI streams, the counters and every request in flight,
-frees the held OST entries, and advances every OST generation once instead
-of clearing it. A completion of a request sent before the reset is then
-dropped by check 1, unless it comes so late that its entry has been allocated
-about 127 times since the reset and the generation has come round again.
-After release the block clears the valid bit of all 256 sets (256 clk_core
-cycles), and the lookup ports stay not ready until that walk has finished
-(STATUS ready). The power-on reset clears the generations.
+epoch 0), TIMEOUT, the TDI streams, the counters and every request in
+flight. An OST entry whose Translation Request has been transferred on
+``tlp_tx`` and whose completion has not been transferred on ``tlp_rx``, up
+to and including the edge that takes the reset, is held through the reset
+with its tag. It is released when that completion reaches check 1 after
+the reset, where it is dropped and counted. No completion of a
+request sent before the reset is therefore taken for a later request. Every
+other entry is freed, and its generation advances when it is next
+allocated. After release the block clears the valid bit of all 256 sets
+(256 clk_core cycles), and the lookup ports stay not ready until that walk
+has finished (STATUS ready). The power-on reset frees every entry and clears
+the generations.
 
 A dev reset alone resets the lookup port registers and the AXI4-Lite slave.
 Lookups accepted before it are not answered, though their requests still

@@ -240,18 +240,27 @@ outputs are low during the pulse.
 The SRAMs keep their contents through a reset. After a core reset the block
 writes the valid bit of all four ways of a set in one slot, 256 sets in 256
 core cycles, and the lookup ports stay not ready until the walk is done.
-Without the walk, a new binding could match an old tag. A core reset advances
-every OST generation instead of clearing it, so a completion of a request
-sent before the reset is dropped as an unknown tag. The base advances at the
-first edge of the reset, when a register that follows the reset still holds
-its level from before, so it advances once however long the reset lasts;
-every core register takes the reset at that same edge. Across core resets,
-a completion is protected by the generation alone: it can match again once
-its entry's count and the base together have come round, 128 steps of
-allocations and resets. The core reset also frees the held OST entries. Only the power-on reset
-clears the generations, which is why the host must have discarded the
-block's outstanding requests before one (see *Holbeach-ATC integration
-notes*).
+Without the walk, a new binding could match an old tag.
+
+A core reset keeps the OST entries that still owe a completion from the
+host. An entry owes one from the moment its request goes to the transmit
+queue until a completion with its tag reaches the check, and the reset
+empties the transmit queue and the receive path. So, as the reset takes
+effect, an entry stays held, with its generation and tag, if its request
+has left on ``tlp_tx`` and no completion with its tag has been taken from
+``tlp_rx``, and every other entry becomes free with its generation due to
+advance at its next allocation. A held entry is released, as without a
+reset, when its completion comes. The block notes a request one cycle after
+it leaves and a completion two cycles after it arrives, so a transfer on
+the edge that takes the reset is noted while the reset is asserted. The
+registers that note them have no reset, and the entries keep owing a
+completion through the first two cycles of the reset and decide from the
+third. The held count that the lookup ports use is cleared by the reset and
+rebuilt afterwards by a scan of one entry a cycle, which ends long before
+the clearing walk lets the ports take lookups. The power-on reset frees
+every entry and clears the generations, which is why the host must have
+discarded the block's outstanding requests before one (see *Holbeach-ATC
+integration notes*).
 
 Pipeline
 --------
@@ -589,11 +598,10 @@ its fill is in progress, and resolved while its waiters are answered or
 replay. Discards (invalidation, purge, rebinding, handle retirement) and
 timeouts resolve an entry at once. An entry that still owes a completion when
 its waiters have left goes to held, and stays held until a completion with
-its tag reaches check 1, or until a core reset. Every other entry goes to
-lagging when its waiters have left, and a held entry when it is released. A
-lagging entry is free, and its generation advances at its next allocation. The tag adds a base to each entry's
-generation, and a core reset advances the base, which advances every
-generation at once.
+its tag reaches check 1, through a core reset too (see Resets). Every
+other entry goes to lagging when its waiters have left, and a held entry
+when it is released. A lagging entry is free, and its generation advances at
+its next allocation. The tag is the generation above the index.
 
 .. list-table:: Other state in flops
    :header-rows: 1
@@ -801,7 +809,7 @@ The replay queue holds 64 lookups, and every OST entry in flight or resolved
 has at least one of them as a waiter, so at most 64 requests are in flight
 and the in-flight page table's 64 places hold them all. A held entry has no
 waiter and is not allocated, so a request that the host never answers takes
-one entry out of use until a core reset. The ports take a lookup only while
+one entry out of use until the power-on reset. The ports take a lookup only while
 the queue's words, the held entries, the lookups in the ports and in S1 to
 S4, and the four that the ports may still take before their ready falls come
 to at most 63, so a miss always finds a word and, with no more than 63

@@ -139,7 +139,7 @@ Each finding is a rule for the specification and the RTL. Where a run showed the
      - rule
    * - A completion that was late for a timed-out request, with a core reset in between, fills a later request on the same OST entry. The reset advanced the generation a second time, so the tag came round.
      - message model trace (``LATE_COMPLETION_BOUNDED`` off)
-     - Generations alone only help if a tag cannot recur within a completion's lifetime. The OST allocates entries round-robin, not lowest free first, so an index is reused only after many allocations. An entry that retires before a completion with its tag has been checked is held until that completion comes, so no completion of a retired request can match another request. A core reset frees held entries, and a completion of a request sent before it could match again only once its entry has been allocated about 127 times since. The model does not hold entries and loses the late completion at the wrap instead.
+     - Generations alone only help if a tag cannot recur within a completion's lifetime. The OST allocates entries round-robin, not lowest free first, so an index is reused only after many allocations. An entry that retires before a completion with its tag has been checked is held until that completion comes, so no completion of a retired request can match another request. A core reset keeps held, with its tag, every entry whose request has left and whose completion has not been taken in, so the rule holds across a core reset too. The model does not hold entries and loses the late completion at the wrap instead.
    * - A fill's answer to its first waiter is formed in S4, two cycles after the write slot. With a leave-RUN in between it returned an old-epoch translation.
      - pipeline model trace (``S4_CHECKS_HIT_EPOCH`` off)
      - S4 checks the live epoch and RUN state for every OK response, hits and fill answers alike, and answers ``STATUS_NOT_RUN`` when they fail. The plan checked only misses there.
@@ -216,4 +216,4 @@ Each case below comes from a finding above, and the testbench must run it.
 Open items
 ----------
 
-The committed message run leaves out the core reset, rebinding, the epoch wrap and duplicate completions, and the committed pipeline run has no liveness check. The extra runs in the table explored the core reset and the epoch wrap without a safety error but did not finish their liveness proofs, and the rebinding run did not finish. So the rules about generations, rebinding and the epoch wrap rest on the counterexamples that led to them and have no complete clean run behind them. The ``INV_MATCHES_ANY_SIZE`` and ``INV_WAITS_FOR_PIPELINE`` rules have not been shown to fail with their switch off. The held entries, the completion timer, the in-flight page table's 64 places, the two fill contexts and the reset synchronizers are in neither model, and rest on the bench tests ``late_completion``, ``completion_timer``, ``misses_in_flight``, ``fill_rate`` and ``reset_assertion``.
+The committed message run leaves out the core reset, rebinding, the epoch wrap and duplicate completions, and the committed pipeline run has no liveness check. The extra runs in the table explored the core reset and the epoch wrap without a safety error but did not finish their liveness proofs, and the rebinding run did not finish. So the rules about generations, rebinding and the epoch wrap rest on the counterexamples that led to them and have no complete clean run behind them. The ``INV_MATCHES_ANY_SIZE`` and ``INV_WAITS_FOR_PIPELINE`` rules have not been shown to fail with their switch off. The held entries, the completion timer, the in-flight page table's 64 places, the two fill contexts and the reset synchronizers are in neither model, and rest on the bench tests ``late_completion``, ``late_completion_reset``, ``completion_timer``, ``misses_in_flight``, ``fill_rate`` and ``reset_assertion``.

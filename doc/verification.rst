@@ -283,7 +283,7 @@ findings are those of *Holbeach-ATC design review*.
        one, and MISS_COUNT rising by one per request
      - Lookup flow; Latency and throughput; Requests that meet
      - R17, T1
-   * - ``+test=completions+completion_timer+late_completion``
+   * - ``+test=completions+completion_timer+late_completion+late_completion_reset``
      - each failing completion check on both ports' waiters, a tag never
        issued, a duplicate carrying another page, the timeout bounds,
        DROP_COUNT, and twice the completion of a timed-out request
@@ -305,9 +305,18 @@ findings are those of *Holbeach-ATC design review*.
        requests are answered two cycles after they leave (about 130
        allocations of every other entry), none may use the held OST index
        or tag, and the late completion is dropped (DROP_COUNT up by one)
-       and its page then misses and fills from its own request
-     - Translation Request and Completion
-     - R1, T1
+       and its page then misses and fills from its own request. Then
+       ``late_completion_reset``, twice, with the request timed out and with
+       it in flight when a core reset of 32 cycles comes: the host holds
+       the request's completion, binding 0 is written again and its TDI
+       enters RUN, both ports miss at full rate with every other request
+       answered two cycles after it leaves, until a request carries the old
+       tag or 16,800 requests have left, and then the old completion is
+       sent. It must be dropped (DROP_COUNT up by one), a request that
+       carried the old tag must be answered from its own completion, and
+       the old page then misses and fills from its own request
+     - Translation Request and Completion; Resets
+     - R1, R14, T1
    * - ``+test=invalidation``
      - no credit ever granted: the request waits while 8 Invalidate
        Requests are taken and completed; 8 taken while ``tlp_tx`` is
@@ -959,14 +968,14 @@ Not tested
 - Scan of release 1.1's two response registers, which are on no chain.
 - More than 8 Invalidate Requests outstanding, and more than 255 credits,
   which are outside the contract.
-- A completion delayed past a core reset and about 127 further allocations
-  of its OST entry. Across a core reset the design protects it only by the
-  generation, as *Holbeach-ATC interface and behaviour*, section Resets,
-  states.
-- A request that the host never answers keeps its entry held until a core
-  reset. That no request takes the held entry is tested for one entry only
-  (``late_completion``), and the rate with many entries held is not
-  measured.
+- A request that the host never answers keeps its entry held until the
+  power-on reset. That no request takes the held entry is tested for one
+  entry at a time (``late_completion``, ``late_completion_reset``), and the
+  rate with many entries held is not measured.
+- A core reset with many entries held or in flight. The scan that rebuilds
+  the held count after it rests on the RTL's assertions that the count
+  equals the held entries once the scan ends and that nothing is allocated
+  before, in every run that resets the core.
 - The fourth clock edge of a domain after its reset input falls, in
   ``reset_assertion``. That test checks the ports at the third edge itself
   and hands the domain to the bench's closed-port check after the second,

@@ -118,13 +118,11 @@ module atc_completion_parser
     end
   end
 
-  // Completions taken from the stream, for the completion timer
+  // Completions taken from the stream, for the completion timer and the
+  // OST's reset decision. A completion taken on the edge that takes a core
+  // reset is still noted, so this register has no reset.
   always_ff @(posedge clk_core) begin
-    if (core_rst) begin
-      rx_completion_valid <= 1'b0;
-    end else begin
-      rx_completion_valid <= rx_take & (incoming.kind == KIND_TRANSLATION_COMPLETION);
-    end
+    rx_completion_valid <= rx_take & (incoming.kind == KIND_TRANSLATION_COMPLETION);
     if (rx_take) begin
       rx_completion_tag <= incoming.header[13:0];
     end

@@ -7,7 +7,9 @@
 // resolved until its last waiter leaves the replay queue; once its request
 // has gone to the transmit queue it is then held until a completion with its
 // tag has been checked, so that a late completion never passes the tag check
-// of another request. Completions are checked one at a time and handed to two
+// of another request. A core reset keeps every entry held whose request left
+// on the stream and whose completion has not been taken in. Completions are
+// checked one at a time and handed to two
 // fill contexts, each of which takes a read slot and a write slot, and the
 // write slot answers the lookup that allocated the entry.
 module atc_miss_table
@@ -289,39 +291,33 @@ module atc_miss_table
     end
   end
 
-  // Generations
-  // The tag carries an entry's count plus a base that a core reset advances,
-  // so that a completion of a request sent before the reset fails the tag
-  // check. A retirement leaves the entry LAGGING, and its count catches up
-  // by one when the entry is next allocated. A core reset keeps the lag.
+  // Core reset
+  // A request that leaves on the edge that takes the reset is noted one
+  // cycle later, and a completion taken on that edge two cycles later, so an
+  // entry that owes a completion keeps owing it for the first two cycles of
+  // the reset. From the third cycle on only an entry whose request left and
+  // whose completion was not taken in still owes one, and it is held.
   logic                   reset_seen_q;
-  logic [GEN_W-1:0]       gen_base_q;
+  logic                   reset_settled_q;
   logic                   pop_last;
 
   always_ff @(posedge clk) begin
     reset_seen_q <= rst;
-    if (rst & power_on_rst) begin
-      gen_base_q <= '0;
-    end else if (rst & !reset_seen_q) begin
-      gen_base_q <= gen_base_q + 1'b1;
-    end
+    reset_settled_q <= rst & reset_seen_q;
   end
 
-  // Completions seen on the receive stream stop their entry's timer. A
-  // completion whose tag is not current for a sent entry is left to the
-  // check, which drops it.
-  // The match is registered before it reaches the entries.
+  // Completions seen on the receive stream stop their entry's timer and mark
+  // the entry as received. A completion whose tag is not current for an entry
+  // that owes one is left to the check, which drops it.
+  // The match is registered before it reaches the entries, and is kept
+  // through a core reset for the entries' reset decision.
   logic [OST_INDEX_W-1:0] rx_index_q;
   logic                   rx_current_q;
   logic                   rx_current;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      rx_current_q <= 1'b0;
-    end else begin
-      rx_current_q <= rx_completion_valid & sent_vector[rx_completion_tag[OST_INDEX_W-1:0]]
-                    & (gen_q[rx_completion_tag[OST_INDEX_W-1:0]] + gen_base_q == rx_completion_tag[TAG_W-1:OST_INDEX_W]);
-    end
+    rx_current_q <= rx_completion_valid & owed_q[rx_completion_tag[OST_INDEX_W-1:0]]
+                  & (gen_q[rx_completion_tag[OST_INDEX_W-1:0]] == rx_completion_tag[TAG_W-1:OST_INDEX_W]);
     rx_index_q <= rx_completion_tag[OST_INDEX_W-1:0];
   end
 
@@ -341,6 +337,8 @@ module atc_miss_table
       logic       single_answered;
       logic       released;
       logic       received_now;
+      logic       transmitted_now;
+      logic       still_owed;
       flight = in_flight[entry];
       kill_by_tdi = kill_tdi_valid & (tdi_q[entry] == kill_tdi) & flight;
       kill_by_handle = kill_handle_valid & (handle_q[entry] == kill_handle)
@@ -357,19 +355,28 @@ module atc_miss_table
       end
       released = release_valid & (c_index_q == OST_INDEX_W'(entry));
       received_now = rx_current & (rx_index_q == OST_INDEX_W'(entry));
+      transmitted_now = tx_request_valid & (tx_request_index == OST_INDEX_W'(entry));
+      still_owed = owed_q[entry] & transmitted_q[entry] & !received_q[entry];
       if (rst) begin
         if (power_on_rst) begin
           state_q[entry] <= FREE;
           gen_q[entry] <= '0;
-        end else if ((state_q[entry] == RESOLVED) | (state_q[entry] == LAGGING) | (state_q[entry] == HELD)) begin
-          state_q[entry] <= LAGGING;
+          owed_q[entry] <= 1'b0;
         end else begin
-          state_q[entry] <= FREE;
+          state_q[entry] <= still_owed ? HELD : LAGGING;
+          if (reset_settled_q & !still_owed) begin
+            owed_q[entry] <= 1'b0;
+          end
+        end
+        if (transmitted_now) begin
+          transmitted_q[entry] <= 1'b1;
+        end
+        if (received_now) begin
+          received_q[entry] <= 1'b1;
         end
         waiting_q[entry] <= 1'b0;
         owner_answered_q[entry] <= 1'b0;
         owner_live_q[entry] <= 1'b0;
-        owed_q[entry] <= 1'b0;
       end else if (alloc_valid & (alloc_index == OST_INDEX_W'(entry))) begin
         state_q[entry] <= UNSENT;
         outcome_q[entry] <= REPLAY;
@@ -418,7 +425,7 @@ module atc_miss_table
         end else if (released) begin
           owed_q[entry] <= 1'b0;
         end
-        if (tx_request_valid & (tx_request_index == OST_INDEX_W'(entry)) & (state_q[entry] == SENT)) begin
+        if (transmitted_now) begin
           transmitted_q[entry] <= 1'b1;
           age_q[entry] <= 2'd0;
         end else if (tick & timing_vector[entry] & !received_now & (age_q[entry] != 2'd2)) begin
@@ -452,9 +459,19 @@ module atc_miss_table
   // and the held entries stay under 64, some place always has a free entry
   // and no entry of it in flight, and a miss, replays included, always finds
   // an entry.
+  // The entries that a core reset leaves held are counted by a scan of one
+  // entry a cycle after the release. Nothing is allocated before the scan
+  // ends, because the lookup ports stay not ready for the 256 cycles of the
+  // clearing walk, and a release during the scan is taken off the count only
+  // for an entry already scanned.
   logic [OST_ENTRIES-1:0] leaving;
   logic                   held_enter;
   logic                   held_exit;
+  logic [OST_INDEX_W:0]   scan_q;
+  logic                   scan_active;
+  logic [OST_INDEX_W-1:0] scan_index;
+  logic                   scan_held;
+  logic                   exit_counted;
 
   always_comb begin
     for (int entry = 0; entry < OST_ENTRIES; entry++) begin
@@ -465,11 +482,21 @@ module atc_miss_table
   assign held_enter = (|(leaving & owed_q)) & !(release_valid & leaving[c_index_q]);
   assign held_exit = release_valid & held_vector[c_index_q];
 
+  assign scan_active = !scan_q[OST_INDEX_W];
+  assign scan_index = scan_q[OST_INDEX_W-1:0];
+  assign scan_held = scan_active & held_vector[scan_index] & !(held_exit & (c_index_q == scan_index));
+  assign exit_counted = held_exit & (!scan_active | (c_index_q < scan_index));
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      scan_q <= '0;
       held_count <= '0;
     end else begin
-      held_count <= held_count + {{OST_INDEX_W{1'b0}}, held_enter} - {{OST_INDEX_W{1'b0}}, held_exit};
+      if (scan_active) begin
+        scan_q <= scan_q + 1'b1;
+      end
+      held_count <= held_count + {{OST_INDEX_W{1'b0}}, held_enter} + {{OST_INDEX_W{1'b0}}, scan_held}
+                  - {{OST_INDEX_W{1'b0}}, exit_counted};
     end
   end
 
@@ -701,7 +728,7 @@ module atc_miss_table
       binding_read_handle <= handle_q[tr_index_q];
       tr_page <= ost_read_data[WORD_PAGE +: VPAGE_W];
       tr_stream <= ost_read_data[WORD_STREAM +: STREAM_W];
-      tr_tag <= {gen_q[tr_index_q] + gen_base_q, tr_index_q};
+      tr_tag <= {gen_q[tr_index_q], tr_index_q};
     end
     if (binding_read_valid & binding_read_grant) begin
       tr_pasid <= binding_read_pasid;
@@ -798,7 +825,7 @@ module atc_miss_table
   logic                   read_context_s3_q;
   logic                   read_context_s4_q;
 
-  assign c_current = gen_q[c_index_q] + gen_base_q == c_gen_q;
+  assign c_current = gen_q[c_index_q] == c_gen_q;
   assign entry_matches = sent_vector[c_index_q] & c_current;
   assign completion_reads = c_state_q == C_CHECK;
 
@@ -1137,7 +1164,8 @@ module atc_miss_table
 
   // Invariants
   assert property (@(posedge clk) disable iff (rst) alloc_valid |-> usable[alloc_index]);
-  assert property (@(posedge clk) disable iff (rst) held_count == (OST_INDEX_W + 1)'($countones(held_vector)));
+  assert property (@(posedge clk) disable iff (rst) !scan_active |-> (held_count == (OST_INDEX_W + 1)'($countones(held_vector))));
+  assert property (@(posedge clk) disable iff (rst) scan_active |-> !alloc_valid & !held_enter);
   assert property (@(posedge clk) disable iff (rst) $onehot0(leaving));
   assert property (@(posedge clk) disable iff (rst) $onehot0(cam_match));
   assert property (@(posedge clk) disable iff (rst) join_valid |-> !free_vector[join_index]);

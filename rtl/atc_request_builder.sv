@@ -137,12 +137,10 @@ module atc_request_builder
   end
 
   // Translation Requests that left on the stream, for the completion timer
+  // and the OST's reset decision. A request that leaves on the edge that
+  // takes a core reset is still noted, so this register has no reset.
   always_ff @(posedge clk_core) begin
-    if (core_rst) begin
-      tx_request_valid <= 1'b0;
-    end else begin
-      tx_request_valid <= pop & (tlp_tx_data[7:0] == KIND_TRANSLATION_REQUEST);
-    end
+    tx_request_valid <= pop & (tlp_tx_data[7:0] == KIND_TRANSLATION_REQUEST);
     if (pop) begin
       tx_request_index <= tlp_tx_data[8 +: OST_INDEX_W];
     end
