@@ -212,7 +212,9 @@ holds its place in the replay queue until its request resolves, so for a
 completion round trip of L core cycles the ports sustain about 54 / L misses
 a core cycle before ready falls (the queue's 64 words less those kept for
 lookups still in the ports and the pipeline). At 10% misses on both ports
-the rate stays within a few points of its short-trip value up to L = 640.
+the rate stays within a few points of its short-trip value up to about
+L = 560. Near L = 640 that bound comes down to the miss rate, and the rate
+falls several points lower whenever misses bunch.
 
 Translation Request and Completion
 ----------------------------------

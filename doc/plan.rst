@@ -817,7 +817,9 @@ entries busy or held, a place with a free entry. At full rate about ten
 words are kept for lookups on their way, so for a completion round trip of
 L core cycles the ports sustain about 54 / L misses a core cycle before ready
 falls. At 10% misses on both ports the rate stays within a few points of its
-short-trip value up to L = 640 core cycles (about 600 ns). The mixed workload in the testbench must state the round
+short-trip value up to about L = 560 core cycles (about 530 ns). Near L = 640
+that bound comes down to the miss rate, and the rate falls several points
+lower whenever misses bunch. The mixed workload in the testbench must state the round
 trip that it uses.
 
 Floorplan
@@ -1108,7 +1110,7 @@ Derived sizes and margins
    * - misses waiting
      - 64
      - replay queue
-     - round trip up to 640 core cycles at 10% misses
+     - round trip up to about 560 core cycles at 10% misses
    * - static IR drop
      - from a run
      - 21 mV a rail at 0.70 V
