@@ -65,19 +65,62 @@ estimate_parasitics -global_routing
 # routing, on at most three edges. In release 2.3's layouts the repairs after
 # global route left one edge a single track into that reserve, with free
 # tracks left on it, and 16 further incremental updates did not clear it.
-set reserve_edges 0
-if {[file exists $report]} {
+proc reserve_report {report} {
+  set edges 0
+  set nets {}
+  if {![file exists $report]} {
+    return [list 0 {}]
+  }
   set stream [open $report]
   foreach line [split [read $stream] "\n"] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      set names [lmap source [split [string trim $sources]] { string range $source 4 end }]
+    }
     if {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage]} {
       if {$usage > $capacity + 1} {
         error "global route ends with an edge over its tracks (congestion_post_port_repair.rpt)"
       }
-      incr reserve_edges
+      incr edges
+      lappend nets {*}$names
     }
   }
   close $stream
+  return [list $edges [lsort -unique $nets]]
 }
+
+# The nets through edges in the reserve are routed again, the update after
+# the last repair being one of a few rounds only. In r111 the south SRAM row's
+# strip ended with four such edges, crossed by some 25 nets that run from one
+# way's channel to the next.
+lassign [reserve_report $report] reserve_edges reserve_nets
+for {set round 1} {$round <= 4 && $reserve_edges > 3} {incr round} {
+  global_route -start_incremental
+  foreach name $reserve_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    # A load taken off the net and put back marks the net for the update.
+    # The dont_touch marks of repair are lifted for that alone.
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set inst [$iterm getInst]
+        set marks [list [$inst isDoNotTouch] [$net isDoNotTouch]]
+        $inst setDoNotTouch 0
+        $net setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $net
+        $inst setDoNotTouch [lindex $marks 0]
+        $net setDoNotTouch [lindex $marks 1]
+        break
+      }
+    }
+  }
+  global_route -end_incremental -congestion_report_file $report
+  utl::report "Global route: [llength $reserve_nets] nets through $reserve_edges edges in the reserve routed again"
+  lassign [reserve_report $report] reserve_edges reserve_nets
+}
+estimate_parasitics -global_routing
 if {$reserve_edges > 3} {
   error "global route ends with $reserve_edges edges in the reserve (congestion_post_port_repair.rpt)"
 }

@@ -110,8 +110,17 @@ insert_buffer -net [get_nets [$root_net getName]] -buffer_cell $::env(CLOCK_ROOT
   -location [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]]
 set root_buffer [sta::sta_to_db_inst [get_cells clock_root_buffer*]]
 lappend generation $root_mux $root_buffer
+# The tap buffers carry a number after _tap, and placement repair may have
+# resized them, even to a delay cell. Left free, the dev divider's tap went
+# 157 um from its register to the middle of the phase logic, which loaded the
+# divided clock's first net with 34.6 fF and 127 ps of slew. They go back to
+# the tap cell and beside the root with the rest of the generation cells.
+set tap_master [[ord::get_db] findMaster $::env(CLOCK_TAP_CELL)]
 foreach inst [$block getInsts] {
-  if {[string match *_tap [$inst getName]] && [[$inst getMaster] getName] eq $::env(CLOCK_TAP_CELL)} {
+  if {[regexp {_tap[0-9]*$} [$inst getName]]} {
+    if {[$inst getMaster] ne $tap_master} {
+      $inst swapMaster $tap_master
+    }
     lappend generation $inst
   }
 }
