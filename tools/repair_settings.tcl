@@ -1,4 +1,4 @@
-# Repair settings of the router (laypnr) for release 2.3's layout
+# Repair settings of the router (laypnr) for the layouts of releases 2.3 and 2.4
 # The layout hooks source this file where REPAIR_SETTINGS_TCL names it: at
 # global placement, after the clock tree, before global route and in each
 # ECO round. The tool's own options stand here alone.
@@ -12,16 +12,33 @@
 # -hold_missed_only, so that hold repair keeps nothing in hand beyond
 # HOLD_SLACK_MARGIN, which is the flow's own allowance for what sign-off's
 # extraction adds.
-if {[info exists ::env(REPAIR_HOLD_PADDING)] && !$::env(REPAIR_HOLD_PADDING)
-    && [info commands ::repair_timing_padded] eq ""} {
+set ::repair_options {}
+if {[info exists ::env(REPAIR_HOLD_PADDING)] && !$::env(REPAIR_HOLD_PADDING)} {
+  lappend ::repair_options -hold_missed_only
+  utl::report "Repair settings: hold repair without padding (-hold_missed_only)"
+}
+
+# Few cells in the ECO rounds
+# Setup repair on the routed layout first sizes every cell of the design
+# together, for slack and area (RSZ-9969). In r113's func-mode round that
+# pass resized 4,105 cells and took the worst setup slack from +11.7 to
+# -7.2 ps, and the repair ended with 5,508 cells resized, 3,671 of them in
+# Vt, and 1,130 buffers inserted: 0.5% of the cell area. With REPAIR_ECO_FEW_CELLS = 1
+# the ECO rounds (ECO_ODB set) take -few_cells, which keeps setup repair to
+# steps that change a few cells at a time, each timed.
+if {[info exists ::env(REPAIR_ECO_FEW_CELLS)] && $::env(REPAIR_ECO_FEW_CELLS)
+    && [info exists ::env(ECO_ODB)] && $::env(ECO_ODB) ne ""} {
+  lappend ::repair_options -few_cells
+  utl::report "Repair settings: setup repair of the ECO round by few cells (-few_cells)"
+}
+if {[llength $::repair_options] && [info commands ::repair_timing_padded] eq ""} {
   rename ::repair_timing ::repair_timing_padded
   proc ::repair_timing {args} {
     if {"-recover_power" in $args} {
       return [uplevel 1 [list ::repair_timing_padded {*}$args]]
     }
-    return [uplevel 1 [list ::repair_timing_padded {*}$args -hold_missed_only]]
+    return [uplevel 1 [list ::repair_timing_padded {*}$args {*}$::repair_options]]
   }
-  utl::report "Repair settings: hold repair without padding (-hold_missed_only)"
 }
 
 # Slack beyond the target given for area
