@@ -314,7 +314,11 @@ findings are those of *Holbeach-ATC design review*.
        tag or 16,800 requests have left, and then the old completion is
        sent. It must be dropped (DROP_COUNT up by one), a request that
        carried the old tag must be answered from its own completion, and
-       the old page then misses and fills from its own request
+       the old page then misses and fills from its own request. Last, a
+       request whose completion the host holds at a power-on reset after
+       that traffic: the first request on each OST index after the reset
+       must carry generation 0, and all 128 indices, the held one among
+       them, must be allocated within 256 requests
      - Translation Request and Completion; Resets
      - R1, R14, T1
    * - ``+test=invalidation``
@@ -780,6 +784,42 @@ chains and their lengths are those of release 1.0.
 
 Surviving mutants
 -----------------
+
+The draw follows the RTL, so the repair of late completions across a core
+reset gave a new one. On it, bench, coverage and mutants of release 2.3's
+configuration (run outside CI at four jobs, ``r114``) first caught 27 of 30
+over all modules and 17 of 20 in control logic, with survivors 17, 18, 27,
+93, 98 and 106. Mutant 18 stops the power-on synchronizer's second register,
+so that a power-on reset is taken as a core reset alone and frees no held
+entry. ``late_completion_reset`` now ends with a request held at a power-on
+reset after traffic, and fails with the mutant applied by hand to a scratch
+copy of the RTL ("first Translation Request on OST index 0 after the
+power-on reset carries generation 10"). The same run on the new bench
+(``r115``) caught 28 of 30 and 17 of 20, and left these five:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why it survives
+   * - 17, sec divider ``rising`` inverted
+     - as for mutant 17 of the draw below
+   * - 27, outcome of one OST entry at allocation
+     - as for the outcome at allocation in release 1.0's draw below
+   * - 93, TDI drain count advanced by one
+     - as for mutant 93 of the draw below
+   * - 98, the reset's third cycle never seen by the owed flags
+     - an entry that is not held after a core reset keeps its owed flag.
+       The flag of a free entry is read by the receipt match, which then
+       only marks the entry received, and by the release at check 1, which
+       changes no state of a free entry; it cannot make the entry held at a
+       later reset, because the request never left or its completion was
+       taken in. The allocation clears it. Nothing at the ports changes
+   * - 106, third-recent join
+     - as for mutant 105 of the draw below
+
+Release 2.3's draw
+~~~~~~~~~~~~~~~~~~
 
 Release 2.3's configuration draws its own 50 mutants from the repaired and
 patched RTL. A run of bench, coverage and mutants of that configuration on

@@ -910,3 +910,103 @@ decided something.
      -
      -
      - ``r93_release_2_3_area_trials.rst``
+   * - r110
+     - ``a7f8a5c``
+     - ECO round in func mode, stopped: its hold buffer giveback split batches for half an hour (a flow bound from the dev divider at -3.3 ps)
+     -
+     -
+     -
+     - 3 edges into the reserve
+     -
+     - 78,656 synthesis / 17,338.4 (synthesis)
+     - ``r110_release_2_4_layouts.rst``
+   * - r111
+     - ``a7f8a5c`` and the divider taps locked beside the root
+     - global route: four edges into the reserve under the south SRAM row, flow stopped
+     -
+     -
+     -
+     - 4 edges into the reserve
+     -
+     -
+     - ``r110_release_2_4_layouts.rst``
+   * - r112
+     - ``r111`` and 50 rounds for the last update
+     - global route: the same report byte for byte, change dropped
+     -
+     -
+     -
+     - 4 edges into the reserve
+     -
+     -
+     - ``r110_release_2_4_layouts.rst``
+   * - r113
+     - ``7e70b02`` (nets through reserve edges routed again)
+     - final layout; cell area over its goal
+     - +40.8 func SS (sign-off, ``r116``)
+     - 0
+     - +3.1 FF (sign-off)
+     - 3 edges into the reserve
+     -
+     - **14,134.8** (cell area)
+     - ``r110_release_2_4_layouts.rst``
+   * - r114
+     - ``a7f8a5c``
+     - sign-off lock, design, bench, coverage, mutants at four jobs: bench 16 of 16, mutants 27 of 30 and 17 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r110_release_2_4_layouts.rst``
+   * - r115
+     - ``289d272``
+     - the same: mutants 28 of 30 and 17 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r110_release_2_4_layouts.rst``
+   * - r116
+     - ``r113``'s layout
+     - sign-off ``--only slack,goals``: slack 36 of 36 (goals errored on the figures such a run does not measure)
+     - +40.8 func SS
+     - 0
+     - +3.1 FF
+     -
+     -
+     -
+     - ``r110_release_2_4_layouts.rst``
+   * - r117
+     - ``r113``'s routed base
+     - four trials of the ECO rounds; setup repair by few cells (``ef7efb0``) kept
+     - flow +55.3
+     - 0
+     - flow +3.7
+     -
+     - 0 (flow)
+     - 14,079.8 (cell area)
+     - ``r110_release_2_4_layouts.rst``
+   * - r118
+     - ``r117``'s few-cells layout
+     - sign-off ``--only slack``: 36 of 36 items passed
+     - +36.3 func SS
+     - 0
+     - +3.6 FF
+     -
+     -
+     -
+     - ``r110_release_2_4_layouts.rst``
+   * - r119
+     - ``r117``'s few-cells layout
+     - sign-off ``--record --only placement,power,slack,goals,size``: those record rows renewed
+     - +36.3 func SS
+     - 0
+     - +3.6 FF
+     -
+     -
+     - 14,079.8 (cell area)
+     - ``r110_release_2_4_layouts.rst``

@@ -82,18 +82,18 @@ holbeach_atc_fast_spares,bench_rate_miss_10_trip_640_pct,79
 holbeach_atc_fast_spares,bench_rate_miss_20_trip_50_pct,71
 holbeach_atc_fast_spares,bench_rate_miss_50_trip_50_pct,50
 holbeach_atc_fast_spares,bench_rate_miss_5_trip_640_pct,91
-holbeach_atc_fast_spares,cell_area_um2,14078.2
+holbeach_atc_fast_spares,cell_area_um2,14079.8
 holbeach_atc_fast_spares,core_area_um2,33732.4
 holbeach_atc_fast_spares,die_area_um2,34578.7
 holbeach_atc_fast_spares,excepted_endpoints,3626
 holbeach_atc_fast_spares,exceptions,12
-holbeach_atc_fast_spares,hold_slack_ns,0.000892
+holbeach_atc_fast_spares,hold_slack_ns,0.003648
 holbeach_atc_fast_spares,max_delays_ns,0.833
-holbeach_atc_fast_spares,non_memory_power_mw,23.1306
+holbeach_atc_fast_spares,non_memory_power_mw,22.7379
 holbeach_atc_fast_spares,period_ns,0.833
-holbeach_atc_fast_spares,power_mw,77.3743
-holbeach_atc_fast_spares,setup_slack_ns,0.040089
-holbeach_atc_fast_spares,synth_cells,79894
+holbeach_atc_fast_spares,power_mw,76.9711
+holbeach_atc_fast_spares,setup_slack_ns,0.03627
+holbeach_atc_fast_spares,synth_cells,78646
 holbeach_atc_fast_spares,timed_endpoints,72580
 holbeach_atc_fast_spares,wire_length_um,887339
 holbeach_atc_fast_spares_trial,bench_hit_latency_cycles,6
