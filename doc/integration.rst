@@ -579,9 +579,8 @@ Three of the repairs change what the neighbours see:
   ``tlp_tx`` to a completion's transfer on ``tlp_rx``, so a wait for a
   non-posted credit or a stalled transmit stream no longer times a lookup
   out. The host needs no bound on its completion latency, since an entry
-  whose completion is still owed is held until it comes. A request that the
-  host never answers keeps its entry out of use until a core reset, so the
-  controller must answer every Translation Request, late or not.
+  whose completion is still owed is held until it comes, so the controller
+  must answer every Translation Request, late or not.
 - Each domain takes its reset at the third edge of its clock after the input
   falls, and a core reset reaches the dev and sec domains from the core's
   synchronizer. A credit pulse on ``tlp_tx_np_credit`` counts from the
@@ -600,6 +599,32 @@ sinks the tree is built from clusters of up to 50 registers within 60 um,
 and a clock gate drives its registers without a buffer where they lie
 within 20 um of it; a gate with a register over 12 um away is an ICGx2.
 
+Release 2.4, late completions across a core reset
+--------------------------------------------------
+
+Release 2.4 is release 2.3 with one more repair, laid out again in the same
+flow with the same periods, port budgets, outline, pins, pin order, supply
+pins and spare plan. ``make signoff-fast-spares`` and then ``make
+views-fast-spares`` build its views as for release 2.3. On the layout of
+run ``r120`` they were built and read back, and the abstract and pin order
+came out equal to release 1.0's (run ``r121``).
+
+What the neighbours see: an OST entry whose Translation Request has left on
+``tlp_tx`` and whose completion has not arrived on ``tlp_rx`` stays held
+through a core reset, with its tag, until that completion comes, and the
+completion is then dropped and counted. The host needs no bound on its
+completion latency across a core reset either. A request that the host
+never answers keeps its entry out of use until the power-on reset, so the
+controller must answer every Translation Request, late or not, and with
+about 60 such entries held the lookup ports take no lookups.
+
+Its latest clock arrivals at SS with late derates are 342.9 ps for
+clk_core (mean 318.0 ps), 338.5 ps for clk_dev (mean 329.9 ps) and 311.1
+ps for clk_sec, inside the budgets above, measured on the layout of its
+release run ``r120``. The divider tap buffers are locked beside the clock
+root, and flops that cross between the domains differ by up to 26.4 ps at
+SS and 26.6 ps at FF (limit 80 ps). The tree is built as for release 2.3.
+
 Open items
 ----------
 
@@ -612,9 +637,11 @@ gave SIGNOFF PASS with the release bars, with no open row, and its trial
 metal-only round passed its whole sign-off with the base layers kept
 (``r72``).
 Release 2.3 is signed off: its release run ``r108`` (``b5a9b4e``, tagged
-``v2.3``) gave SIGNOFF PASS with the release bars. The own equivalence proof
-of its netlists against the RTL stands open by rows of ``tb/pending``,
-and the README lists what else is open.
+``v2.3``) gave SIGNOFF PASS with the release bars. Release 2.4 is signed
+off: its release run ``r120`` (``9097cb0``, tagged ``v2.4``) gave SIGNOFF
+PASS with the release bars. The own equivalence proof of their netlists
+against the RTL stands open by rows of ``tb/pending``, and the README lists
+what else is open.
 Beside the sign-off, in releases 1.0 and 1.1 global route ends with one
 edge over capacity by one track (detailed routing is clean), and scan_clk's
 skew in shift mode keeps 6.7 ps to its 80 ps limit. Release 2.0's global

@@ -1010,3 +1010,23 @@ decided something.
      -
      - 14,079.8 (cell area)
      - ``r110_release_2_4_layouts.rst``
+   * - r120
+     - ``9097cb0``, clean clone (final DEF ``95f3811d...``, rebuilt)
+     - whole sign-off with ``--release``: SIGNOFF PASS, 29 passed, record 26 of 26; own checks passed but the final netlist's proof (OPEN)
+     - +36.3 func SS (sign-off)
+     - 0
+     - +3.6 FF (sign-off)
+     - 3 edges into the reserve
+     - 0 (sign-off deck)
+     - 96,273 / 14,079.8
+     - ``r110_release_2_4_layouts.rst``
+   * - r121
+     - ``9097cb0`` (``r120``'s layout)
+     - hand-off views, read-back and their bad cases; abstract and pin order against release 1.0's built at ``v2.2``: equal
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r110_release_2_4_layouts.rst``

@@ -125,3 +125,35 @@ goals and size on it.
 What was not run: the trials' own checks (clock tree, crossing arrival,
 scan shift, four-state start), which the release run makes; the ECO trials
 were one round each, not repeated at four threads.
+
+r120, the release run, and r121, the views
+------------------------------------------
+
+``r120`` is ``make signoff-fast-spares SIGNOFF_FLAGS=--release`` in a clean
+clone of ``9097cb0`` with an empty build folder, 124 minutes at eight
+threads (CI's run shared the machine for its first 21). It rebuilt
+``r117``'s trial layout byte for byte (final DEF ``95f3811d...``) and gave::
+
+  PASS  goals        6 of 6 items passed, 0 s
+  PASS  record       26 of 26 items passed, 0 s
+  SIGNOFF PASS holbeach_atc_fast_spares: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its own checks all passed but the final netlist's equivalence proof, which
+ended with no answer (exit 2) and stands open by its row::
+
+  SS func: 1543 crossing flops, worst difference 26.4 ps (limit 80 ps)
+  FF func: 1543 crossing flops, worst difference 26.6 ps (limit 80 ps)
+  SLVT share 15.3% (limit 35%)
+  cell area outside the inventory: 13760.240 um2 (limit 13802.7 um2)
+  OPEN  grade-final-eqcheck
+
+``r121`` is ``make views-fast-spares`` in the same clone after it: every
+view read back and its bad cases failed as they must, and the abstract and
+pin order came out equal to release 1.0's, built at ``v2.2``::
+
+  top read-back passed
+  parasitics read-back passed
+  abstract and pin order: release 2.3's equal release 1.0's, built at v2.2
+
+(the last line's wording is the target's own, which still names release
+2.3's configuration).
