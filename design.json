@@ -75,7 +75,7 @@
       "+test=purge",
       "+test=rebind+pool_empty",
       "+test=registers+responses",
-      "+test=resets+reset_assertion",
+      "+test=resets+reset_assertion+stale_tag_reuse",
       "+test=reset_lengths",
       "+test=protocol",
       "+test=random +seed=1",
