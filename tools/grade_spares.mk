@@ -48,13 +48,25 @@ SP_OVERRIDES = GRADE_FLOORPLAN_CASE=floorplan_fast_spares_bad GRADE_BUILD=$(SP_B
   GRADE_SIGNOFF_OUT=$(SP_SIGNOFF_OUT) GRADE_VARS='$(SP_GRADE_VARS)' -o grade-synth
 SP_MAKE = $(MAKE) --no-print-directory $(SP_OVERRIDES)
 
-.PHONY: sp-design sp-synth sp-place sp-check sp-flow sp-eqcheck sp-early
+.PHONY: sp-design sp-base-design sp-synth sp-place sp-check sp-flow sp-eqcheck sp-early
 sp-design: $(SP_DESIGN)
 
 $(SP_DESIGN): $(ECO_STAMP) $(PROJECT_DIR)/scripts/grade_design.py
 	mkdir -p $(SP_BUILD)
 	$(PYTHON) $(PROJECT_DIR)/scripts/grade_design.py --design $(ECO_SRC)/design.json --period-ns $(GRADE_PERIOD_NS) \
 	  --flow-config flow/config_fast_spares.mk --sdc constraints/holbeach_atc_fast_func.sdc > $@.tmp && mv $@.tmp $@
+
+# The same sources at the specification's 941 ps, for the sign-off of this
+# layout at the specification's own targets (signoff/holbeach_atc.toml)
+SP_BASE_DESIGN := $(SP_BUILD)/design_base.json
+SP_BASE_PERIOD_NS := 0.941
+
+sp-base-design: $(SP_BASE_DESIGN)
+
+$(SP_BASE_DESIGN): $(ECO_STAMP) $(PROJECT_DIR)/scripts/grade_design.py
+	mkdir -p $(SP_BUILD)
+	$(PYTHON) $(PROJECT_DIR)/scripts/grade_design.py --design $(ECO_SRC)/design.json --period-ns $(SP_BASE_PERIOD_NS) \
+	  --flow-config flow/config_fast_spares.mk --sdc constraints/holbeach_atc_func.sdc > $@.tmp && mv $@.tmp $@
 
 $(SP_FLOW_SDC): $(GRADE_FUNC_SDC) $(PROJECT_DIR)/constraints/holbeach_atc_fast_flow.sdc
 	mkdir -p $(SP_BUILD)
