@@ -24,11 +24,11 @@ include tools/eco_metal.mk
 all: flow-check
 
 # Testbench on the RTL, with the lock and design checks
-bench:
+bench: $(SP_BASE_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
 # Testbench, coverage and mutants
-function:
+function: $(SP_BASE_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 # What CI runs on every landing, all on release 2.3: its lock, design, bench,
@@ -73,18 +73,15 @@ ci:
 sp-function: sp-design
 	signoff run signoff/holbeach_atc_fast_spares.toml -j 8 --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/sp_function
 
-# Whole sign-off of the final layout, then the project's own checks. An own
-# check that fails counts as open only where tb/pending lists its key.
-OWN_CHECKS := check-clock-tree check-crossing-skew check-vt check-scan-shift check-four-state \
-  check-clocks-bad check-scan-shift-bad check-four-state-bad
-
-signoff: flow-eco
-	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/holbeach_atc; status=$$?; \
-	for check in $(OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check; then echo "PASS  $$check"; \
-	  elif grep -q "^$$check " tb/pending; then echo "OPEN  $$check"; \
-	  else echo "FAIL  $$check"; status=1; fi; \
-	done; exit $$status
+# Whole sign-off of the checkout's release, 2.4: its layout rebuilt, the
+# 1.2 GHz grade's sign-off, the same layout's sign-off at the
+# specification's 941 ps (this file's configuration), then release 2.4's own
+# checks. An own check that fails counts as open only where tb/pending lists
+# its key.
+signoff: sp-flow sp-design $(SP_BASE_DESIGN) $(SIGNED_DEF)
+	signoff run $(SP_SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SP_SIGNOFF_OUT); status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/holbeach_atc || status=1; \
+	$(MAKE) --no-print-directory sp-own-checks -o sp-flow -o $(SIGNED_DEF) || status=1; exit $$status
 
 # Release 1.1
 # Rebuilds release 1.0's layout, applies the patch and the ECO round, then

@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
-"""Write the design description of the 1.2 GHz speed grade.
-
-The grade is release 1.1's patched source copy with clk_core at 833 ps, laid
-out by its own flow variant and constrained by its own SDC files. Everything
-else in the description is the copy's, so the bench runs unchanged.
+"""Write the design description of release 1.1's patched source copy at a
+given clk_core period (833 ps for the 1.2 GHz grade, 941 ps for the
+specification's targets), with the flow variant and SDC file that lay it out
+and constrain it. Everything else in the description is the copy's, so the
+bench runs unchanged.
 """
 
 import argparse

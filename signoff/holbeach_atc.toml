@@ -1,13 +1,21 @@
+# The specification's 1.0625 GHz targets on release 2.4's layout: the
+# layout signed off at the 1.2 GHz grade (holbeach_atc_fast_spares.toml),
+# timed and simulated again at 941 ps with release 1.0's constraints. The
+# sources are release 1.1's patched copy, as in every release since.
 include = "signoff/holbeach_atc.limits.toml"
-design = "design.json"
-# The routed constraints audit reaches about 230 ports in 35 minutes (r12);
-# 1,006 ports need about 2.5 hours, so every time-out is five times the default.
+design = "build/fast_spares/design_base.json"
+# The routed constraints audit of releases 1.0 and 1.1 took about 2.1 hours
+# over 1,006 ports, so every time-out is five times the default.
 patience = 5
 
+[vars]
+layout = "build/fast_spares/flow/results/asap7/holbeach_atc/eco"
+synth = "build/fast_spares/flow/synth/holbeach_atc.v"
+
 [files]
-synth = "build/flow/results/asap7/holbeach_atc/base/1_2_yosys.v"
-def = "build/flow/results/asap7/holbeach_atc/eco/6_final.def"
-gds = "build/flow/results/asap7/holbeach_atc/eco/6_final.gds"
+synth = "$synth"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 # Modes
 [[mode]]
@@ -77,8 +85,8 @@ reason = "lockup latches where a scan chain passes from a slower clock tree into
 
 [[allow]]
 what = "constant_output"
-names = ["axil_bresp", "axil_rresp", "tlp_tx_t"]
-reason = "every AXI4-Lite access answers OKAY, and every TLP the block sends carries the IDE T bit"
+names = ["axil_bresp[0]", "axil_rresp[0]", "tlp_tx_t"]
+reason = "the AXI4-Lite slave answers only OKAY and SLVERR, and every TLP the block sends carries the IDE T bit"
 
 [[allow]]
 what = "unread_input"
