@@ -266,8 +266,9 @@ instance; all of them are estimates on typical-only views.
 Hand-off
 --------
 
-``make signoff`` and then ``make views`` build every view from a clean
-checkout into ``build/flow/views``; none is committed. The views are taken
+At release 1.0, ``make signoff`` and then ``make views`` built every view
+from a clean checkout into ``build/flow/views``; none is committed. Release
+2.4's views are built by ``make views-fast-spares`` (section *Release 2.4*). The views are taken
 from the eco variant's database, which is the layout that is signed off.
 Each was built and read back in the checkout of run ``r22``
 (``ce55ee3``, release 1.0), right after its ``make signoff``, with
@@ -604,8 +605,10 @@ Release 2.4, late completions across a core reset
 
 Release 2.4 is release 2.3 with one more repair, laid out again in the same
 flow with the same periods, port budgets, outline, pins, pin order, supply
-pins and spare plan. ``make signoff-fast-spares`` and then ``make
-views-fast-spares`` build its views as for release 2.3. On the layout of
+pins and spare plan. ``make signoff`` (or ``make signoff-fast-spares``)
+and then ``make views-fast-spares`` build its views as for release 2.3.
+``make signoff`` also signs the same layout off at the specification's
+941 ps. On the layout of
 run ``r120`` they were built and read back, and the abstract and pin order
 came out equal to release 1.0's (run ``r121``).
 

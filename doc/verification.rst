@@ -383,7 +383,7 @@ findings are those of *Holbeach-ATC design review*.
        back behind another
      - AXI4-Lite registers; Clocks and phase; Resets
      - R9
-   * - ``+test=resets+reset_assertion``
+   * - ``+test=resets+reset_assertion+stale_tag_reuse``
      - each reset alone in mid-traffic with an access in the first cycle
        after it; dev reset with requests in flight that still fill; dev
        reset during a drain; sec reset with a purge in flight; core reset
@@ -399,8 +399,17 @@ findings are those of *Holbeach-ATC design review*.
        third; ``rst_core_n`` with a Translation Request offered on a stalled
        ``tlp_tx``, which must stay offered through the second core edge and
        be withdrawn with ``tlp_rx_ready`` low after the third, the dev ports
-       closed after their own third edge; and a lookup after the resets
-     - Resets
+       closed after their own third edge; and a lookup after the resets;
+       then ``stale_tag_reuse``, 21 core resets, each with a Translation
+       Request offered on a stalled ``tlp_tx``, so that the reset frees its
+       entry and the first miss after it takes the entry under the next
+       generation, with the old tag's completion taken on ``tlp_rx`` at one
+       offset from -4 to 16 core cycles from the new lookup's acceptance in
+       each: the old completion must be dropped and counted once, and the
+       new lookup, which the host leaves unanswered, must be answered
+       TIMEOUT. The run checks that the offsets taken cover -2 up to the new
+       request's transfer on ``tlp_tx``, which brackets the allocation
+     - Resets; Translation Request and Completion
      - R2, R3, R14, R15, T4, T5
    * - ``+test=reset_lengths``
      - power-on reset at 40 cycles; core, dev and sec resets and all three
@@ -795,7 +804,9 @@ entry. ``late_completion_reset`` now ends with a request held at a power-on
 reset after traffic, and fails with the mutant applied by hand to a scratch
 copy of the RTL ("first Translation Request on OST index 0 after the
 power-on reset carries generation 10"). The same run on the new bench
-(``r115``) caught 28 of 30 and 17 of 20, and left these five:
+(``r115``) caught 28 of 30 and 17 of 20, and left these five, which the
+run of bench, coverage and mutants on the bench with ``stale_tag_reuse``
+(``r123``, six jobs, outside CI) left again:
 
 .. list-table::
    :header-rows: 1
@@ -809,12 +820,19 @@ power-on reset carries generation 10"). The same run on the new bench
    * - 93, TDI drain count advanced by one
      - as for mutant 93 of the draw below
    * - 98, the reset's third cycle never seen by the owed flags
-     - an entry that is not held after a core reset keeps its owed flag.
-       The flag of a free entry is read by the receipt match, which then
-       only marks the entry received, and by the release at check 1, which
-       changes no state of a free entry; it cannot make the entry held at a
-       later reset, because the request never left or its completion was
-       taken in. The allocation clears it. Nothing at the ports changes
+     - an entry that is not held after a core reset keeps its owed flag,
+       and an old completion matched on the edge that allocates the entry
+       again marks the new request received, so that its timer never runs.
+       ``stale_tag_reuse`` meets that edge at one offset of its sweep
+       (offset 3, on OST index 7). With the assignment of ``reset_seen_q``
+       removed by hand from a scratch copy of the RTL, which leaves every
+       entry's owed flag uncleared, the test fails there ("that lookup,
+       which the host leaves unanswered, was not answered TIMEOUT within
+       912 cycles"), on the RTL and on the patched copy at 941 and 833 ps,
+       and it passes on the RTL. Sign-off's mutant 98 still survives the new
+       bench (``r123``), and its run of the resets run with the mutant on
+       passes. Where in the 128 entries' logic the drawn mutant acts was not
+       found, so why the sweep misses it is not known
    * - 106, third-recent join
      - as for mutant 105 of the draw below
 

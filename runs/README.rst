@@ -1030,3 +1030,23 @@ decided something.
      -
      -
      - ``r110_release_2_4_layouts.rst``
+   * - r122
+     - ``f4fee4b`` (``make sp-flow`` in the working checkout, final DEF ``95f3811d...``, equal to ``r120``'s)
+     - ``signoff/holbeach_atc.toml`` (941 ps) whole with ``--record``, and with ``--record --only placement,size,slack,power,routing,bench,goals``: the partial run passed its seven checks and renewed 19 record rows; the whole run passed the 16 checks that reported and was stopped in its constraints audit
+     - +141.0 func SS (sign-off reports)
+     - 0
+     - +3.6 FF
+     -
+     -
+     - 96,273 / 14,079.8
+     - ``r122_release_2_4_at_941ps.rst``
+   * - r123
+     - ``f4fee4b``, separate clone
+     - lock, design, bench, coverage and mutants of the grade's configuration: all passed, mutants 28 of 30 and 17 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r122_release_2_4_at_941ps.rst``

@@ -4,19 +4,24 @@ holbeach_atc,bench_lookup_rate_pct,100
 holbeach_atc,bench_max_hit_latency_cycles,6
 holbeach_atc,bench_mixed_bound_pct,86
 holbeach_atc,bench_mixed_rate_pct,88
-holbeach_atc,cell_area_um2,12516.3
+holbeach_atc,bench_rate_miss_10_trip_50_pct,83
+holbeach_atc,bench_rate_miss_10_trip_640_pct,79
+holbeach_atc,bench_rate_miss_20_trip_50_pct,71
+holbeach_atc,bench_rate_miss_50_trip_50_pct,50
+holbeach_atc,bench_rate_miss_5_trip_640_pct,91
+holbeach_atc,cell_area_um2,14079.8
 holbeach_atc,core_area_um2,33732.4
 holbeach_atc,die_area_um2,34578.7
 holbeach_atc,excepted_endpoints,3404
 holbeach_atc,exceptions,12
-holbeach_atc,hold_slack_ns,0.015315
+holbeach_atc,hold_slack_ns,0.003648
 holbeach_atc,max_delays_ns,0.941
 holbeach_atc,period_ns,0.941
-holbeach_atc,power_mw,75.4413
-holbeach_atc,setup_slack_ns,0.013505
-holbeach_atc,synth_cells,79561
+holbeach_atc,power_mw,69.9342
+holbeach_atc,setup_slack_ns,0.14103
+holbeach_atc,synth_cells,78646
 holbeach_atc,timed_endpoints,57374
-holbeach_atc,wire_length_um,841872
+holbeach_atc,wire_length_um,887630
 holbeach_atc_eco,bench_hit_latency_cycles,6
 holbeach_atc_eco,bench_lookup_rate_pct,100
 holbeach_atc_eco,bench_max_hit_latency_cycles,6
